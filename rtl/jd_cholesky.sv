@@ -235,8 +235,9 @@ module jd_cholesky #(
   logic [1:0] write_bank_base;
 
   // Time scale inputs, writes and the diagonal sum
-  // A tile's scale input comes 8 cycles after its last read: sums show after 6, then clamp and subtract.
-  logic [7:0] scale_line;
+  // A tile's scale input comes 7 cycles after its last read. Sums show after 6 and are clamped in that cycle, and
+  // the subtraction runs straight into the lanes in the next, beside the second rsqrt stage.
+  logic [6:0] scale_line;
   logic [4:0] scale_history;
   logic [5:0] diagonal_line;
   logic       diagonal_load;
@@ -258,8 +259,10 @@ module jd_cholesky #(
   logic [23:0]          following_tile;
   logic [USED-1:0][8:0] following_word;
 
-  // Read a tile's entries in one of its last two cycles and the row 15 entry in an earlier one, away from writes
+  // Read a tile's entries in its last three cycles (two in tile 0) and the row 15 entry earlier, clear of writes
+  // Open the third last cycle to later tiles, because the head tile's two writes can cover the last two of tile 1.
   logic fetch_last;
+  logic entry_window;
   logic late_row;
   logic late_last;
   logic port_busy;
@@ -270,10 +273,11 @@ module jd_cholesky #(
   assign fetch_last = (fetch_segment == 4'd1);
   assign late_row = (fetch_tile == 3'd0) && (8'(fetch_column) + 8'd15 <= 8'(LAST_COLUMN));
   assign late_last = (fetch_segment == 4'd3);
+  assign entry_window = (fetch_segment <= ((fetch_tile == 3'd0) ? 4'd2 : 4'd3));
   assign port_busy = write_now || diagonal_now;
   assign fetch_go = fetch_running && !scale_line[2]
                     && !(port_busy && ((fetch_last && !entry_done) || (late_row && late_last && !late_done)));
-  assign entry_take = fetch_go && !entry_done && (fetch_segment <= 4'd2) && !port_busy;
+  assign entry_take = fetch_go && !entry_done && entry_window && !port_busy;
   assign late_take = fetch_go && late_row && !late_done && (fetch_segment >= 4'd3) && !port_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,8 +306,8 @@ module jd_cholesky #(
       scale_line <= '0;
       diagonal_line <= '0;
     end else begin
-      logic [7:0] line;
-      line = {1'b0, scale_line[7:1]};
+      logic [6:0] line;
+      line = {1'b0, scale_line[6:1]};
       diagonal_line <= {diagonal_line[4:0], 1'b0};
       following_tile <= next_tile({fetch_column, fetch_tile, fetch_slot, fetch_parity, fetch_word_base,
                                    fetch_bank_base});
@@ -331,7 +335,7 @@ module jd_cholesky #(
         fetch_running <= (fetch_column != 7'(LAST_COLUMN));
         entry_done <= 1'b0;
         late_done <= 1'b0;
-        line[7] = 1'b1;
+        line[6] = 1'b1;
         if (fetch_tile == 3'd0) begin
           diagonal_line <= {diagonal_line[4:0], 1'b1};
           diagonal_zero <= (fetch_column == 7'd0);
@@ -478,7 +482,7 @@ module jd_cholesky #(
     .exponent  (exponent)
   );
 
-  // Clamp the tile sums two cycles before the scale input, and subtract them from the entries one cycle before
+  // Clamp the tile sums one cycle before the scale input
   logic [USED-1:0][19:0] rounded_re;
   logic [USED-1:0][19:0] rounded_im;
   logic [USED-1:0][31:0] scale_entry;
@@ -487,17 +491,12 @@ module jd_cholesky #(
   logic                  scale_head;
   logic [15:0]           scale_root;
 
-  assign scale_root = scale_head ? root : column_root;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       {scale_column, scale_tile, scale_slot, scale_parity, scale_word_base, scale_bank_base} <= '0;
       rounded_re <= '0;
       rounded_im <= '0;
       scale_entry <= '0;
-      scale_operand <= '0;
-      scale_valid <= '0;
-      scale_head <= 1'b0;
       scale_history <= '0;
       column_root <= '0;
       column_exponent <= '0;
@@ -510,7 +509,7 @@ module jd_cholesky #(
         column_root <= root;
         column_exponent <= exponent;
       end
-      if (scale_line[2]) begin
+      if (scale_line[1]) begin
         for (int lane = 0; lane < USED; lane++) begin
           logic [3:0][39:0] bank_re;
           logic [3:0][39:0] bank_im;
@@ -529,18 +528,24 @@ module jd_cholesky #(
           scale_entry[lane] <= (scale_tile == 3'd0 && lane == 0) ? late_entry : entry[scale_parity][lane];
         end
       end
-      if (scale_line[1]) begin
+      if (scale_line[0]) begin
         {scale_column, scale_tile, scale_slot, scale_parity, scale_word_base, scale_bank_base}
           <= next_tile({scale_column, scale_tile, scale_slot, scale_parity, scale_word_base, scale_bank_base});
-        scale_head <= (scale_tile == 3'd0);
-        for (int lane = 0; lane < USED; lane++) begin
-          logic [4:0] row;
-          row = tile_row(scale_tile, lane, 1'b1);
-          scale_operand[lane] <= {saturate(difference_of(scale_entry[lane][31:16], rounded_re[lane])),
-                                  saturate(difference_of(scale_entry[lane][15:0], rounded_im[lane]))};
-          scale_valid[lane] <= (8'(scale_column) + 8'(row) <= 8'(LAST_COLUMN));
-        end
       end
+    end
+  end
+
+  // Subtract the clamped sums from the entries in the scale input cycle
+  // The operands and a head tile's root go to the lanes unregistered, because the lanes register their inputs.
+  always_comb begin
+    scale_head = (scale_tile == 3'd0);
+    scale_root = scale_head ? root : column_root;
+    for (int lane = 0; lane < USED; lane++) begin
+      logic [4:0] row;
+      row = tile_row(scale_tile, lane, 1'b1);
+      scale_operand[lane] = {saturate(difference_of(scale_entry[lane][31:16], rounded_re[lane])),
+                             saturate(difference_of(scale_entry[lane][15:0], rounded_im[lane]))};
+      scale_valid[lane] = (8'(scale_column) + 8'(row) <= 8'(LAST_COLUMN));
     end
   end
 

@@ -184,20 +184,12 @@ module jd_rsqrt (
   end
 
   // Interpolate as one multiply-add, using A - ((D * f + 512) >> 10) = (1024 * A + 511 - D * f) >> 10
+  // Leave the result unregistered, because the Cholesky engine sends it straight to the lane input registers.
   logic [25:0] step;
 
   assign step = {base, 10'd511} - 26'(segment_slope) * 26'(segment_fraction);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      root <= '0;
-      exponent <= '0;
-    end else begin
-      out_valid <= segment_valid;
-      root <= step[25:10];
-      exponent <= segment_shift;
-    end
-  end
+  assign out_valid = segment_valid;
+  assign root = step[25:10];
+  assign exponent = segment_shift;
 
 endmodule

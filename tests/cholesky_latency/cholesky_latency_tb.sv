@@ -150,8 +150,7 @@ module cholesky_latency_tb;
       // writes in the cycle after that edge, as the SRAM wrapper's timing states.
       latency = int'(finish + 1 - sum_complete[column] + 1);
       if (column == show_column) begin
-        $display({"window %0d column %0d: last diagonal product in cycle %0d, sum complete in %0d, ",
-                  "dd into rsqrt in %0d, first write presented in %0d, written in cycle %0d: %0d cycles"},
+        $display("window %0d column %0d: last diagonal product in cycle %0d, sum complete in %0d, dd into rsqrt in %0d, first write presented in %0d, written in cycle %0d: %0d cycles",
                  window, column, last_product[column], sum_complete[column], rsqrt_input[column], finish, finish + 1,
                  latency);
       end

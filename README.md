@@ -13,14 +13,14 @@ Flow runs are listed in [runs/runs.csv](runs/runs.csv), and testbench runs in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| eight-code slot, core_clk cycles | at most 45,000 | 43,629 at LANES = 3 | testbench, `+test=workload` |
+| eight-code slot, core_clk cycles | at most 45,000 | 43,625 at LANES = 3 | testbench, `+test=workload` |
 | setup and hold slack, func and shift, slow and fast corners | at least 0 | placed only, func, slow corner: setup -0.086 ns (TNS -0.1 ns), hold +0.070 ns | r11_place |
 | recovery and removal on every reset pin | at least 0 | not measured | |
 | core_clk insertion delay | at most 3.0 ns | 4.221 ns at ss on the routed layout (3.35 ns at placement estimates), missed | r10_final, r08_cts |
 | hclk insertion delay | at most 3.5 ns | 1.280 ns at ss on the routed layout | r10_final |
 | skew in each domain | at most 0.6 ns | core_clk 0.980 (missed), hclk 0.066, rx_clk 0.092 ns at ss on the routed layout | r10_final |
 | engine clock restart | first full pulse within 4 cycles, none truncated | 2 cycles over 22 restarts, none truncated | clock-stop check, `tests/clock_stop` |
-| Cholesky column latency | at most 8 core cycles | 9 cycles, missed | latency check, `tests/cholesky_latency` |
+| Cholesky column latency | at most 8 core cycles | 8 cycles | latency check, `tests/cholesky_latency` |
 | static IR drop, each rail | at most 3% | not measured | |
 | utilization at the floorplan | 46% | 46.00% | r07_place |
 | aspect ratio | at most 1.5 | 1.09 (2,352.9 x 2,559.5 um die) | r07_place |
