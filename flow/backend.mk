@@ -16,7 +16,7 @@ HANDOFF = $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(FL
 # Clock tree
 cts: $(FLOW_OUT)/4_cts.odb
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_2_place.odb flow/cts.tcl constraints/func.sdc
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_2_place.odb flow/cts.tcl flow/parasitics.tcl constraints/func.sdc
 	@echo "== clock tree"
 	mkdir -p $(FLOW_OUT)/reports
 	$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_OUT)/4_cts.log
@@ -25,7 +25,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_2_place.odb flow/cts.tcl constraints/func.s
 # Global and detailed routing
 route: $(FLOW_OUT)/5_route.odb
 
-$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl flow/parasitics.tcl
 	@echo "== routing"
 	$(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_OUT)/5_route.log
 	test -f $@
@@ -39,7 +39,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	  -e "s|')</layer-map>|';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')</layer-map>|" \
 	  $< > $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
 	@echo "== fill, final database and GDS"
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_final.log
 	test -f $(FLOW_OUT)/6_final.gds
@@ -75,18 +75,14 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 	grep "FAIL  core_clk skew" $(FLOW_OUT)/clock_report_fault.log
 	@echo "clock report failed on the misplaced SRAM clock pin, as it must"
 
-# Scripted ECO on the routed database, then fill and final again
-eco: $(FLOW_OUT)/6_eco_final.odb
+# Scripted ECO on the routed database
+# It extracts the routed layout, repairs slew, setup and hold, and routes the touched nets again.
+eco: $(FLOW_OUT)/5_3_eco.odb
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/6_final.odb flow/eco.tcl
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl
 	@echo "== ECO on the routed database"
 	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
 	test -f $@
-
-$(FLOW_OUT)/6_eco_final.odb: $(FLOW_OUT)/5_3_eco.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
-	@echo "== fill, final database and GDS after the ECO"
-	FINAL_SOURCE=5_3_eco.odb FINAL_NAME=6_eco_final $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_eco_final.log
-	test -f $(FLOW_OUT)/6_eco_final.gds
 
 # Layout picture of the routed design
 routed-picture: $(FLOW_OUT)/6_final.gds flow/routed_picture.py

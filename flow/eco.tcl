@@ -2,12 +2,19 @@
 
 source flow/libraries.tcl
 set_thread_count 8
-read_db $flow_out/6_final.odb
+read_db $flow_out/5_route.odb
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef -corner slow $flow_out/6_final_ss_100C_1v60.spef
-read_spef -corner fast $flow_out/6_final_ff_n40C_1v95.spef
+
+# Extract the routed layout at both corners
+# The slow corner takes the kit's maximum rules and the fast corner its minimum rules, as in the final stage.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rule spef_corner} {slow max ss_100C_1v60 fast min ff_n40C_1v95} {
+  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule.calibre
+  write_spef $flow_out/5_route_$spef_corner.spef
+  read_spef -corner $corner $flow_out/5_route_$spef_corner.spef
+}
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}

@@ -1,8 +1,8 @@
 # Fill, final database, GDS and hand-off views
 
 set flow_out $::env(FLOW_OUT)
-set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route.odb"}]
-set name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "6_final"}]
+set source 5_3_eco.odb
+set name 6_final
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corners {ss_100C_1v60 max ff_n40C_1v95 min}
 

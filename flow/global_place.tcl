@@ -34,9 +34,20 @@ foreach left $macros {
 }
 puts "soft blockages over $channels SRAM channels"
 
+# Put the SRAM read-data capture registers beside their pins
+source flow/capture_placement.tcl
+
 # Place globally
 # Placement is not timing driven: its repair of 137,000 unbuffered nets had not finished after 18 minutes,
 # where repair_design after placement takes four.
+# The cells fill only a fifth of the space between the macros. At a target density of 0.5 they packed into
+# a block at the centre whose nets global routing stretched to three times their placed length, so the
+# target is 0.35.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.5 -pad_left 0 -pad_right 0
+global_placement -density 0.35 -pad_left 0 -pad_right 0
+
+# Release the capture registers for legalization
+foreach register $capture_registers {
+  $register setPlacementStatus PLACED
+}
 write_db $flow_out/3_1_global_place.odb

@@ -21,7 +21,10 @@ foreach {corner r_scale c_scale} {slow 1.35 1.07 fast 0.75 0.93} {
   set_layer_rc -corner $corner -via via3 -resistance [expr {0.376635e-3 * $r_scale}]
   set_layer_rc -corner $corner -via via4 -resistance [expr {0.00580e-3 * $r_scale}]
 }
+# Estimate signal wires on met3 across and met2 up
+# Global routing puts long horizontal runs on met3, whose capacitance is half again that of met2, and
+# with met2 alone the placement estimate read setup about 3 ns better than global routing did.
 foreach corner {slow fast} {
-  set_wire_rc -corner $corner -signal -layer met2
+  set_wire_rc -corner $corner -signal -layers {met3 met2}
   set_wire_rc -corner $corner -clock -layer met4
 }

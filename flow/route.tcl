@@ -70,10 +70,21 @@ proc report_slack {stage} {
 }
 report_slack 5_1_global_route
 
+# Repair slew and setup on global-route parasitics
+# The repairs run outside incremental routing, which would reroute every repaired net at once, and
+# incremental routing then follows the legalized cells. Hold waits for the ECO stage.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+report_slack 5_1_repair_design
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/5_1_congestion_repaired.rpt
+report_slack 5_1_repair_timing
+
 # Repair the antennas
-# Timing is repaired in the ECO stage on extracted parasitics. With global-route parasitics,
-# repair_design reroutes every net that it repairs, and it had not finished after 15 minutes, inside
-# incremental routing or outside it.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect

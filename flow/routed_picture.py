@@ -41,6 +41,7 @@ for layer, colour, dither, width in styles:
     properties.dither_pattern = dither
     properties.width = width
     view.insert_layer(view.end_layers(), properties)
+view.max_hier()
 view.zoom_fit()
 view.save_image(out, 900, 980)
 print(f"wrote {out}")

@@ -11,3 +11,5 @@ r09_grt,global route,-7.861,-793.9,0.045,509,,2854599,97998,reserve 0.3/0.2/0.1/
 r09_route,detailed route,,,,509,71295,2854599,97998,stopped after two passes for the deadline (98604 after the first); no antenna or timing repair; 5.40 m of wire and 764114 vias; 32 min on 8 threads
 r10_final,final,,,,509,71295,2854599,97998,fill, GDS and SPEF on the r09 database; core_clk 4.221 ns insertion and 0.980 ns skew at ss (fails), 1.520 and 0.366 at ff
 r11_place,placement,-0.086,-0.1,0.070,,,2847285,93626,make ci in a fresh clone at commit 7626945 (bus-side snapshot after hclk reset); within 5% of the core_clk period
+r12_place,placement,-0.034,-0.1,0.075,,,2860708,93087,capture registers at their SRAM pins with drive-4 flops; target density 0.35; met3/met2 wire estimate; Cholesky recurrence one cycle shorter; die 2350.1 x 2556.8 um
+r12_grt_probes,global route,-3.158,-357.2,,233,,,,trials on placements without a clock tree; see r12_placement_for_routing.rst

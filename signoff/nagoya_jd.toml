@@ -3,10 +3,14 @@
 include = "signoff/nagoya_jd.limits.toml"
 design = "design.json"
 
+# The flow's output folder, which -D flow=FOLDER changes
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/nagoya_jd/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/results/sky130hd/nagoya_jd/base/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -22,12 +26,12 @@ sdc = ["constraints/shift.sdc"]
 # antenna repair protects the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
