@@ -46,7 +46,7 @@ exist yet.
      - minor
      - Substitution reads both ports of every band SRAM.
      - test=workload, FIGURE slot_cycles
-     - test=workload passes, 43,629 cycles a slot at LANES = 3, cycles per phase not printed
+     - test=workload passes, 43,625 cycles a slot at LANES = 3, cycles per phase not printed
    * - R4
      - After one dropped slot or a core reset, the slot count and the estimate tags stayed one apart, so every later slot was skipped.
      - serious
@@ -82,7 +82,7 @@ exist yet.
      - serious
      - The phase is budgeted at 1,700 cycles, so a slot takes about 38,300 cycles at LANES = 4. LANES = 3 is taken only if a measured count fits.
      - test=workload, FIGURE slot_cycles at the chosen LANES against 45,000
-     - passes, 43,629 cycles at the chosen LANES = 3 and 37,779 at LANES = 4
+     - passes, 43,625 cycles at the chosen LANES = 3 and 37,779 at LANES = 4 (measured before the Cholesky change)
    * - R10
      - With the core_clk pin on the south edge, a met3 trunk, the root gate and a unit gate, the far sinks came to 3.1 to 3.6 ns before derates, over the 3.0 ns cap.
      - serious

@@ -1052,8 +1052,8 @@ which the workload run now shows. The measured
 figure is the testbench line ``FIGURE slot_cycles``, the worst eight-code slot
 of the workload run, from the later of the slot's last chip and its estimate's
 last word to its last soft word accepted with soft_ready held high. At the
-chosen LANES = 3 the workload run measures 43,629 cycles, 3,591 fewer than
-planned, which fits with 1,371 cycles to spare. Built with LANES = 4, the same
+chosen LANES = 3 the workload run measures 43,625 cycles, 3,595 fewer than
+planned, which fits with 1,375 cycles to spare. Built with LANES = 4, the same
 run measures 37,779 cycles.
 
 core_clk insertion
@@ -1354,8 +1354,8 @@ and a fifth lane gains nothing.
      - margin to 45,000
    * - 3
      - 47,220
-     - 43,629
-     - 1,371 (3.0%)
+     - 43,625
+     - 1,375 (3.1%)
    * - 4
      - 38,340
      - 37,779
@@ -1366,6 +1366,40 @@ and a fifth lane gains nothing.
      - 7,221 (16.0%)
 
 The package ``jd_pkg`` holds ``LANES = 3``. It fits the cycle budget and saves
-one lane of cells, but it leaves only 1,371 cycles, so any later change to the
+one lane of cells, but it leaves only 1,375 cycles, so any later change to the
 schedule must be measured against the budget again. A return to LANES = 4
 would restore 7,221 cycles of margin at the cost of one lane.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that takes one cycle out of the Cholesky
+column recurrence, the last change that the layout runs called for. The
+recurrence now takes 8 cycles from the diagonal sum to the write of the first
+scaled entry, and the workload run measures 43,625 cycles for the worst
+eight-code slot at LANES = 3. Coverage runs in CI from this point.
+
+The frozen RTL sets the outline as follows (run r12_place).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 93,087
+   * - flops replaced by scan flops
+     - 7,275
+   * - standard cell area after scan replacement
+     - 625,445 um²
+   * - macro area
+     - 2,088,656 um²
+   * - utilization at the floorplan
+     - 45.99%
+   * - core
+     - 2,328.06 x 2,535.04 um
+   * - die
+     - 2,350.14 x 2,556.80 um (aspect ratio 1.09)
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and it is recorded with that reason in the run records.

@@ -220,7 +220,7 @@ Results
 All twelve runs pass on the RTL, built with Verilator 5.046 (``--timing``) by
 the sign-off command and run one at a time. The runs take 17 to 19 s of wall time
 together, and the bench check 26 to 32 s with its build, depending on the load of
-the machine. The workload gives ``FIGURE slot_cycles 43629``, against the
+the machine. The workload gives ``FIGURE slot_cycles 43625``, against the
 45,000-cycle limit of the specification. Seeds 2 to 7 of ``test=reset_all`` and
 seeds 2 and 3 of ``test=halt``, ``test=backpressure`` and ``test=tags`` pass as
 well.

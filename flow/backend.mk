@@ -5,13 +5,13 @@
 FLOW_OUT ?= build/flow
 BACKEND_OPENROAD = openroad -threads 8 -no_init -exit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-CORNER_NAMES = ss_100C_1v60 ff_n40C_1v95
+CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_LEFS = $(FLOW_OUT)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(FLOW_OUT)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 FINAL_FILES = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v \
               $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/6_final_$(c).spef) $(FLOW_OUT)/views/nagoya_jd.lef
 HANDOFF = $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(FLOW_OUT)/views/nagoya_jd.sdc
 
-.PHONY: cts route final handoff clock-report clock-report-fault eco routed-picture
+.PHONY: cts route final handoff clock-report clock-report-fault eco routed-picture gds lef liberty netlist spef sdc
 
 # Clock tree
 cts: $(FLOW_OUT)/4_cts.odb
@@ -39,14 +39,24 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	  -e "s|')</layer-map>|';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')</layer-map>|" \
 	  $< > $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_eco_shift.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
 	@echo "== fill, final database and GDS"
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_final.log
 	test -f $(FLOW_OUT)/6_final.gds
 	$(foreach f,$(FINAL_FILES),test -f $(f);)
 
-# Hand-off timing views, one session per corner
+# Hand-off views
+# The final stage writes the GDS, netlist, abstract and parasitics with its database. Timing views are
+# written one session per corner.
 handoff: $(HANDOFF)
+gds: $(FLOW_OUT)/6_final.gds
+lef: $(FLOW_OUT)/views/nagoya_jd.lef
+liberty: $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib)
+netlist: $(FLOW_OUT)/6_final.v
+spef: $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/6_final_$(c).spef)
+sdc: $(FLOW_OUT)/views/nagoya_jd.sdc
+
+$(filter-out $(FLOW_OUT)/6_final.odb,$(FINAL_FILES)): $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/views/func_view.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
@@ -76,12 +86,18 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 	@echo "clock report failed on the misplaced SRAM clock pin, as it must"
 
 # Scripted ECO on the routed database
-# It extracts the routed layout, repairs slew, setup and hold, and routes the touched nets again.
-eco: $(FLOW_OUT)/5_3_eco.odb
+# Each round extracts the routed layout and routes the touched nets again. The functional round repairs
+# slew, setup and hold, and the shift round then repairs the hold misses of shift mode.
+eco: $(FLOW_OUT)/5_4_eco_shift.odb
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl
-	@echo "== ECO on the routed database"
-	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
+	@echo "== ECO on the routed database, func mode"
+	ECO_MODE=func ECO_SOURCE=5_route ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
+	test -f $@
+
+$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/parasitics.tcl constraints/shift.sdc
+	@echo "== ECO on the routed database, shift mode"
+	ECO_MODE=shift ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift.log
 	test -f $@
 
 # Layout picture of the routed design

@@ -2,18 +2,21 @@
 
 source flow/libraries.tcl
 set_thread_count 8
-read_db $flow_out/5_route.odb
+set mode $::env(ECO_MODE)
+set eco_source $::env(ECO_SOURCE)
+set eco_name $::env(ECO_NAME)
+read_db $flow_out/$eco_source.odb
 source flow/parasitics.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 
 # Extract the routed layout at both corners
 # The slow corner takes the kit's maximum rules and the fast corner its minimum rules, as in the final stage.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rule spef_corner} {slow max ss_100C_1v60 fast min ff_n40C_1v95} {
   extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule.calibre
-  write_spef $flow_out/5_route_$spef_corner.spef
-  read_spef -corner $corner $flow_out/5_route_$spef_corner.spef
+  write_spef $flow_out/${eco_source}_$spef_corner.spef
+  read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -36,9 +39,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold on the extracted parasitics
-# The repairs run outside incremental routing, which would reroute every repaired net at once.
-repair_design
-repair_timing -setup -repair_tns 100
+# The repairs run outside incremental routing, which would reroute every repaired net at once. In shift
+# mode one test clock drives every domain, so paths into the synchronizers, from the reset pins and to
+# the bus outputs get hold checks against the core_clk tree, which is about 2 ns later than the
+# others. That round repairs hold alone.
+if {$mode eq "func"} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
 
 # Legalize only new and resized cells
@@ -76,17 +84,18 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_out/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
 # Route the touched nets, then repair any antenna that the new wires broke
 detailed_route \
-  -output_drc $flow_out/reports/5_3_eco_drc.rpt -verbose 1
+  -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
 if {[check_antennas]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route \
-    -output_drc $flow_out/reports/5_3_eco_drc.rpt -verbose 1
+    -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
 }
-check_antennas -report_file $flow_out/reports/5_3_eco_antennas.rpt
+check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt
 global_connect
 
-write_db $flow_out/5_3_eco.odb
+puts "after ECO: [slack_summary]"
+write_db $flow_out/$eco_name.odb

@@ -1,10 +1,10 @@
 # Fill, final database, GDS and hand-off views
 
 set flow_out $::env(FLOW_OUT)
-set source 5_3_eco.odb
+set source 5_4_eco_shift.odb
 set name 6_final
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set corners {ss_100C_1v60 max ff_n40C_1v95 min}
+set corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
 # Write one corner's Liberty view
 # Each view is written in a session with only its own corner loaded, and from a copy of the SDC without
@@ -55,7 +55,8 @@ exec klayout -zz -rd design=nagoya_jd -rd in_def=$flow_out/$name.def -rd tech=$f
   -r flow/stream_gds.py >@ stdout 2>@ stderr
 
 # Extract parasitics for each corner
-# The slow corner takes the kit's maximum rules and the fast corner its minimum rules.
+# The slow corner takes the kit's maximum rules, the typical corner its nominal rules and the fast
+# corner its minimum rules.
 foreach {corner rule} $corners {
   extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule.calibre
   write_spef $flow_out/${name}_$corner.spef

@@ -72,20 +72,22 @@ report_slack 5_1_global_route
 
 # Repair slew and setup on global-route parasitics
 # The repairs run outside incremental routing, which would reroute every repaired net at once, and
-# incremental routing then follows the legalized cells. Hold waits for the ECO stage.
+# incremental routing then follows the legalized cells. Hold waits for the ECO stage. Incremental
+# routing and antenna repair may end congested: otherwise they search, for over ten minutes, for nets
+# to move out of the SRAM pin gcells, whose overflow no reroute clears.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 report_slack 5_1_repair_design
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/reports/5_1_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/5_1_congestion_repaired.rpt
 report_slack 5_1_repair_timing
 
 # Repair the antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 report_slack 5_1_antennas
