@@ -69,12 +69,12 @@ $(FLOW_OUT)/2_2_pdn.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/pdn.tcl
 # Placement and its checks
 place: $(FLOW_OUT)/reports/checks.txt $(FLOW_OUT)/reports/3_2_place_timing.txt
 
-$(FLOW_OUT)/3_1_global_place.odb: $(FLOW_OUT)/2_2_pdn.odb flow/global_place.tcl
+$(FLOW_OUT)/3_1_global_place.odb: $(FLOW_OUT)/2_2_pdn.odb flow/global_place.tcl flow/capture_placement.tcl flow/parasitics.tcl
 	@echo "== global placement"
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_OUT)/3_1_global_place.log
 	test -f $@
 
-$(FLOW_OUT)/3_2_place.odb: $(FLOW_OUT)/3_1_global_place.odb flow/place.tcl flow/scan_chains.tcl flow/fanout.tcl
+$(FLOW_OUT)/3_2_place.odb: $(FLOW_OUT)/3_1_global_place.odb flow/place.tcl flow/scan_chains.tcl flow/fanout.tcl flow/parasitics.tcl
 	@echo "== scan chains, repair and detailed placement"
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_OUT)/3_2_place.log
 	test -f $@
@@ -120,12 +120,15 @@ ci:
 	$(MAKE) check-floorplan-fault
 
 # Full flow and sign-off
-# The clock tree, routing and final stages are not written yet, so this runs the flow through placement
-# and then the whole sign-off, whose layout checks stand open in signoff/pending.
-signoff: place
+# The layout is rebuilt to GDS with its hand-off views, then the whole sign-off, the clock report and the
+# block's own checks run. Each runs even when one before it failed, and the target fails if any did.
+signoff: final handoff
 	@echo "== sign-off"
-	signoff run signoff/nagoya_jd.toml -j 8
-	$(MAKE) check-own
+	status=0; \
+	signoff run signoff/nagoya_jd.toml -j 8 || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_OUT)
@@ -147,10 +150,26 @@ check-placement-faults: $(FLOW_OUT)/3_2_place.odb
 	@echo "placement checks failed on every planted fault, as they must"
 
 # Own checks
-.PHONY: check-clock-stop check-four-state check-cholesky-latency check-own check-own-faults
+.PHONY: check-clock-stop check-clock-stop-netlist check-clock-stop-netlist-fault check-four-state \
+  check-cholesky-latency check-own check-own-faults
+CHECK_OUT ?= build/checks
 
 check-clock-stop:
 	tests/clock_stop/run.sh
+
+# Clock stop check on the final netlist, with the own flop and clock gate models ahead of the kit's cells
+# The final stage writes the netlist together with its database.
+$(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
+
+check-clock-stop-netlist: $(FLOW_OUT)/6_final.v
+	DESIGN_FILES=$(FLOW_OUT)/6_final.v PROBES=tests/clock_stop/probes_netlist.svh tests/clock_stop/run.sh
+
+# Expect one soft word wrong, where the netlist check must fail on its verdict
+check-clock-stop-netlist-fault: $(FLOW_OUT)/6_final.v
+	if FAULT=corrupt_word DESIGN_FILES=$(FLOW_OUT)/6_final.v PROBES=tests/clock_stop/probes_netlist.svh \
+	  tests/clock_stop/run.sh; then echo "clock stop check passed a corrupted word on the netlist"; exit 1; fi
+	grep "^FAIL clock_stop: [0-9]* errors" $(CHECK_OUT)/clock_stop_netlist_corrupt_word/run.log
+	@echo "clock stop check failed on the netlist with a corrupted word, as it must"
 
 check-four-state:
 	tests/four_state/run.sh
@@ -158,7 +177,7 @@ check-four-state:
 check-cholesky-latency:
 	tests/cholesky_latency/run.sh
 
-check-own: check-scan-shift
+check-own: check-scan-shift check-clock-stop-netlist
 	scripts/run_own_checks.sh
 
 check-own-faults:
