@@ -118,39 +118,44 @@ on the chains. The tester budget is 20 ns on every port in shift.
 Hand-off views
 ==============
 
-The views below are built by ``make`` from the repository (``make final`` and
-``make handoff``). The slow corner is ss_100C_1v60 and the fast corner
-ff_n40C_1v95.
+Each view has a make target of its own, and every target builds the layout
+first if it is out of date. The corners are ss_100C_1v60 (slow), tt_025C_1v80
+(typical) and ff_n40C_1v95 (fast). Files land in the flow folder
+(``build/flow``, or ``FLOW_OUT``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - target
      - file
      - contents
    * - GDS
+     - ``make gds``
      - 6_final.gds
      - the routed layout with the SRAM macros
    * - LEF
-     - nagoya_jd.lef
+     - ``make lef``
+     - views/nagoya_jd.lef
      - the abstract, with signal pins on met2 and met3 and supply pins on met5
    * - Liberty
-     - nagoya_jd_ss_100C_1v60.lib, nagoya_jd_ff_n40C_1v95.lib
-     - the timing model at the slow and fast corners, one session per corner
+     - ``make liberty``
+     - views/nagoya_jd_CORNER.lib
+     - the timing model at each corner, each written in a session with only its own corner loaded
    * - netlist
+     - ``make netlist``
      - 6_final.v
      - the final Verilog netlist, scan chains included, without fill and tap cells
    * - SPEF
-     - 6_final_ss_100C_1v60.spef, 6_final_ff_n40C_1v95.spef
+     - ``make spef``
+     - 6_final_CORNER.spef
      - extracted parasitics at each corner
    * - SDC
-     - nagoya_jd.sdc
+     - ``make sdc``
+     - views/nagoya_jd.sdc
      - the functional constraints, with those of the shift mode kept beside them in the repository
-   * - timing reports
-     -
-     - setup and hold for both modes at the slow and fast corners, from the sign-off run
 
-The stages after placement are being brought up, and no routed view has been
-signed off yet. The SRAM macros have a typical Liberty view only. The block's
+No view has been signed off yet, and the open items are listed in the README.
+The SRAM macros have a typical Liberty view only. The block's
 timing at the slow and fast corners therefore rests on that view with a 10%
 derate, and its SRAM paths are estimates.

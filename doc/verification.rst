@@ -339,6 +339,28 @@ reaches 99.5% of lines and 99.3% of branches.
        with both ports disabled, and tokens marked invalid.
      - Equivalent at the ports (a RAM's pins while idle).
 
+Own checks on the netlist
+=========================
+
+The clock-stop check (``make check-clock-stop``, ``tests/clock_stop``) runs on
+the RTL and, with ``make check-clock-stop-netlist``, on the final netlist. The
+netlist build takes the kit's combinational cell models, the project's model of
+the root gate's clock gate and the project's flop models, with every flop and
+memory word starting at a random value. Verilator updates the kit's state-table
+flops at once, so a flop later in the clock tree takes the new value of a flop
+clocked on the same edge, and on the r10 netlist the column SRAMs were then
+never written. The project's models update as RTL flops do and hold the reset
+value while the reset is low, as the cell does. ``check_cell_models.py`` fails
+the check if a flop or latch of the netlist has no project model.
+
+On the r10 netlist the check passes with seeds 1 to 6: 30 stops a domain,
+22 restarts, the first full gated pulse 2 cycles after each request, 43,716
+gated pulses and none truncated, and every soft word bit-exact. It fails with a
+corrupted soft word (1 error), a restart limit of 1 cycle (22 errors) and a
+truncated gate (46 errors). The build takes about 5 minutes on 4 threads and
+the run 29 s. The netlist runs with zero delay, so the check judges function
+and the gate's behaviour, and timing is left to static analysis.
+
 Weaknesses
 ==========
 

@@ -13,3 +13,5 @@ r10_final,final,,,,509,71295,2854599,97998,fill, GDS and SPEF on the r09 databas
 r11_place,placement,-0.086,-0.1,0.070,,,2847285,93626,make ci in a fresh clone at commit 7626945 (bus-side snapshot after hclk reset); within 5% of the core_clk period
 r12_place,placement,-0.034,-0.1,0.075,,,2860708,93087,capture registers at their SRAM pins with drive-4 flops; target density 0.35; met3/met2 wire estimate; Cholesky recurrence one cycle shorter; die 2350.1 x 2556.8 um
 r12_grt_probes,global route,-3.158,-357.2,,233,,,,trials on placements without a clock tree; see r12_placement_for_routing.rst
+r13_cts,clock tree,-0.074,-0.1,0.101,,,2867862,,r08 tree on the r12 placement; core_clk 2.939 to 3.629 ns (skew 0.690) at placement estimates; a variant with level-2 groups of 8 gave skew 0.823 and was dropped
+r14_route,detailed route,-0.355,-6.9,0.047,249,0,2894672,,repair on global-route parasitics with -allow_congestion (the first attempt stalled 12 min in incremental routing); 7333 diodes; 0 router violations after 13 passes in 45 min; 186 antenna nets left
