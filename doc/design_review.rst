@@ -88,7 +88,7 @@ exist yet.
      - serious
      - No unit gates. The core_clk pin is on the east edge, and the trunk and spines run on the upper layers (met3 and met4) with clkbuf_16 about every millimetre, estimated at 2.8 ns.
      - insertion script on the routed layout at the slow corner
-     - still open: the clock report gives 3.35 ns at placement estimates (r08_cts) and 4.221 ns with 0.980 ns skew on the first routed layout at the slow corner (r10_final), over both caps
+     - still open: the clock report gives 4.225 ns with 0.911 ns skew at the slow corner on the clean route (r14, r16), over both caps, and 2.363 ns with 0.539 ns at the typical corner; the first routed layout gave 4.221 ns and 0.980 ns (r10_final)
    * - R11
      - Port 1's read data leave the top edge of a receive buffer, north or south, not toward the engine, and the 0.028 pF that the macro can drive allows about 120 um of wire.
      - minor

@@ -11,7 +11,7 @@ FINAL_FILES = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_fina
               $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/6_final_$(c).spef) $(FLOW_OUT)/views/nagoya_jd.lef
 HANDOFF = $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(FLOW_OUT)/views/nagoya_jd.sdc
 
-.PHONY: cts route final handoff clock-report clock-report-fault eco routed-picture gds lef liberty netlist spef sdc
+.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift routed-picture gds lef liberty netlist spef sdc
 
 # Clock tree
 cts: $(FLOW_OUT)/4_cts.odb
@@ -39,7 +39,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	  -e "s|')</layer-map>|';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')</layer-map>|" \
 	  $< > $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_eco_shift.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
 	@echo "== fill, final database and GDS"
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_final.log
 	test -f $(FLOW_OUT)/6_final.gds
@@ -87,8 +87,12 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 
 # Scripted ECO on the routed database
 # Each round extracts the routed layout and routes the touched nets again. The functional round repairs
-# slew, setup and hold, and the shift round then repairs the hold misses of shift mode.
-eco: $(FLOW_OUT)/5_4_eco_shift.odb
+# slew, setup and hold, and brings the hclk and rx_clk trees up to the core_clk tree, and the shift
+# round repairs the hold misses of shift mode on top of it. Neither is yet in the chain to the final
+# stage: the router cannot read back some of its own wires (DRT-1010), and the functional round had not
+# finished after ten attempts (runs/r15_eco.rst).
+eco: $(FLOW_OUT)/5_3_eco.odb
+eco-shift: $(FLOW_OUT)/5_4_eco_shift.odb
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
 	@echo "== ECO on the routed database, func mode"

@@ -28,7 +28,34 @@ proc slack_summary {} {
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e9}]
 }
-puts "before ECO: [slack_summary]"
+
+# List the nets whose wires hold a segment that is neither horizontal nor vertical
+# Such segments appeared in routed nets during the ECO, and the router stops on them (DRT-1010).
+proc skewed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $previous] == 2 && [lindex $previous 0] != [lindex $point 0] && [lindex $previous 1] != [lindex $point 1]} {
+          lappend nets $net
+          break
+        }
+        set previous $point
+      } elseif {$op != $odb::dbWireDecoder_VIA && $op != $odb::dbWireDecoder_TECH_VIA} {
+        set previous {}
+      }
+    }
+  }
+  return $nets
+}
+
+puts "before ECO: [slack_summary], [llength [skewed_nets]] skewed nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Record every cell's master and place
@@ -36,6 +63,67 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+if {$mode eq "func"} {
+  # Delay the hclk and rx_clk trees to the core_clk tree
+  # In shift mode one test clock drives all three clock ports, so the port registers' spread and every
+  # path between domains are judged on one clock, and the small trees arrive about 2 ns before the
+  # core_clk tree. Clock delay buffers just inside each of their ports bring the mean arrival of their
+  # registers up towards the core_clk registers' mean, short of passing it by more than 0.1 ns, and
+  # short of an hclk insertion over 3.3 ns, which leaves 0.2 ns of the 3.5 ns cap for the routes.
+  proc clock_arrivals {clock} {
+    set total 0.0
+    set latest 0.0
+    set count 0
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+      set arrival [get_property $pin arrival_max_rise]
+      set total [expr {$total + $arrival}]
+      set latest [expr {max($latest, $arrival)}]
+      incr count
+    }
+    return [list [expr {$total / $count}] $latest]
+  }
+  set core_mean [lindex [clock_arrivals core_clk] 0]
+  foreach clock {hclk rx_clk} {
+    set port_box [[$block findBTerm $clock] getBBox]
+    set core_box [ord::get_db_core]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin] + 20000), [$core_box xMax] - 20000)}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin] + 20000), [$core_box yMax] - 20000)}]
+    set net [$block findNet $clock]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
+    set added 0
+    set cap [expr {$clock eq "hclk" ? 3.3 : 1e9}]
+    while {$added < 12} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set buffer [odb::dbInst_create $block $master ${clock}_delay_[expr {$added + 1}]]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${clock}_delayed_[expr {$added + 1}]]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign [clock_arrivals $clock] mean latest
+      if {$mean > $core_mean + 0.1 || $latest > $cap} {
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        break
+      }
+      incr added
+      set net $output
+    }
+    lassign [clock_arrivals $clock] mean latest
+    puts [format "%s: %d delay buffers, register mean %.3f ns and latest %.3f ns, core_clk mean %.3f ns" \
+      $clock $added $mean $latest $core_mean]
+  }
 }
 
 # Repair slew, setup and hold on the extracted parasitics
@@ -83,16 +171,55 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets to route again, [llength [skewed_nets]] skewed nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
+# Route the skewed nets again too
+set skewed [skewed_nets]
+foreach net $skewed {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "after incremental global route: [llength $skewed] skewed nets, routed again"
+
+# Route in detail, again after destroying the wires that the router cannot read back
+# Read from the database, some of the router's own wires give DRT-1010: a short wrong-way jog and the
+# next segment of the same layer read as one slanted wire. Each failed attempt destroys the wires of the
+# nets that it names, which are then routed again from their guides.
+proc run_detailed_route {report} {
+  detailed_route -output_drc $report -verbose 1
+}
+
+proc route_eco {report} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    set ::route_log ""
+    if {![catch {tee -variable ::route_log [list run_detailed_route $report]} message]} {
+      return
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline -- {(?n)non-orthogonal wire .*? on net (\S+)$} $::route_log] {
+      lappend names [string trim $name]
+    }
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+      error "detailed routing failed: $message"
+    }
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "detailed routing failed on $name, which has no wire to destroy"
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "detailed routing attempt $attempt: destroyed the wires of [llength $names] nets it could not read"
+  }
+  error "detailed routing failed after 10 attempts"
+}
+
 # Route the touched nets, then repair any antenna that the new wires broke
-detailed_route \
-  -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
+route_eco $flow_out/reports/${eco_name}_drc.rpt
 if {[check_antennas]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  detailed_route \
-    -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
+  route_eco $flow_out/reports/${eco_name}_drc.rpt
 }
 check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt
 global_connect

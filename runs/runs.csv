@@ -15,3 +15,5 @@ r12_place,placement,-0.034,-0.1,0.075,,,2860708,93087,capture registers at their
 r12_grt_probes,global route,-3.158,-357.2,,233,,,,trials on placements without a clock tree; see r12_placement_for_routing.rst
 r13_cts,clock tree,-0.074,-0.1,0.101,,,2867862,,r08 tree on the r12 placement; core_clk 2.939 to 3.629 ns (skew 0.690) at placement estimates; a variant with level-2 groups of 8 gave skew 0.823 and was dropped
 r14_route,detailed route,-0.355,-6.9,0.047,249,0,2894672,,repair on global-route parasitics with -allow_congestion (the first attempt stalled 12 min in incremental routing); 7333 diodes; 0 router violations after 13 passes in 45 min; 186 antenna nets left
+r15_eco,eco,-0.902,-17.5,0.064,,,,,extracted r14 route; repairs and hclk/rx_clk delay buffers done in memory; router stopped on its own wires (DRT-1010) and the run was stopped in its tenth attempt; not in the final chain
+r16_signoff,sign-off,-0.904,-18.0,-1.896,,0,742206,93133,whole sign-off on the final stage of r14; DRC LVS IR gatesim equiv pass; open slack electrical antenna clocks; core_clk 4.225 ns insertion and 0.911 ns skew at ss
