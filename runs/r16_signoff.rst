@@ -9,6 +9,10 @@ that passed on the layout also failed once on a row with nothing under it (``not
 pending row``). Those rows were then removed, and ``runs/signoff.csv``, which this run wrote, was empty
 before it, so the record check failed for want of a row.
 
+A second whole run on the same files (r17, ``signoff run signoff/nagoya_jd.toml -j 6``) with the
+trimmed pending list and the record ended ``SIGNOFF OPEN``: 26 groups passed, the record among them,
+and antenna, slack, clocks and electrical failed only under their pending rows.
+
 Passed on the layout: size, structure, equivalence, RTL comparison, crossings, placement, macros,
 grid, routing (0 violations), DRC (KLayout deck), LVS (SRAMs as black boxes), gate-level simulation,
 power (101.5 mW), IR drop (0.03%), corners, parasitics, constraints, SDC and exceptions, with lock,

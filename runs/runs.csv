@@ -17,3 +17,4 @@ r13_cts,clock tree,-0.074,-0.1,0.101,,,2867862,,r08 tree on the r12 placement; c
 r14_route,detailed route,-0.355,-6.9,0.047,249,0,2894672,,repair on global-route parasitics with -allow_congestion (the first attempt stalled 12 min in incremental routing); 7333 diodes; 0 router violations after 13 passes in 45 min; 186 antenna nets left
 r15_eco,eco,-0.902,-17.5,0.064,,,,,extracted r14 route; repairs and hclk/rx_clk delay buffers done in memory; router stopped on its own wires (DRT-1010) and the run was stopped in its tenth attempt; not in the final chain
 r16_signoff,sign-off,-0.904,-18.0,-1.896,,0,742206,93133,whole sign-off on the final stage of r14; DRC LVS IR gatesim equiv pass; open slack electrical antenna clocks; core_clk 4.225 ns insertion and 0.911 ns skew at ss
+r17_signoff,sign-off,-0.904,-18.0,-1.896,,0,742206,93133,second whole run on the r16 files with the trimmed pending list and the record: SIGNOFF OPEN (26 passed; open antenna slack clocks electrical)

@@ -9,7 +9,8 @@ off: the misses are listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-The layout figures come from the sign-off run r16 on the r14 route, and each run is listed in
+The layout figures come from the sign-off run r16 on the r14 route, and a second whole run on the same files (r17)
+ended SIGNOFF OPEN, every failure under a pending row. The figures in the table are r16's, and each run is listed in
 [runs/runs.csv](runs/runs.csv) with a record beside it. Testbench runs are in
 [doc/verification.rst](doc/verification.rst).
 
