@@ -113,3 +113,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 45000
+
+# Outline set at RTL freeze: 625,445 um2 of cells after scan replacement and 2,088,656 um2 of macros at 46%
+# utilization give a 5.90 mm2 core, and the die adds an 11 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 6010000
