@@ -353,13 +353,54 @@ never written. The project's models update as RTL flops do and hold the reset
 value while the reset is low, as the cell does. ``check_cell_models.py`` fails
 the check if a flop or latch of the netlist has no project model.
 
-On the r10 netlist the check passes with seeds 1 to 6: 30 stops a domain,
-22 restarts, the first full gated pulse 2 cycles after each request, 43,716
-gated pulses and none truncated, and every soft word bit-exact. It fails with a
-corrupted soft word (1 error), a restart limit of 1 cycle (22 errors) and a
-truncated gate (46 errors). The build takes about 5 minutes on 4 threads and
-the run 29 s. The netlist runs with zero delay, so the check judges function
-and the gate's behaviour, and timing is left to static analysis.
+The check resets every domain and sends one eight-code slot of the base case
+while it stops each of core_clk, rx_clk and hclk 30 times, four of the core_clk
+stops over 10 us. The root gate closes between estimate words and reopens on
+the next one, because the words come 8 to 150 cycles apart. Two partial frames
+of 8 to 14 words go ahead of the real frame, to be discarded at its est_first,
+so the slot gets more restarts than its own 19 words give. Halt is set once
+while estimate words arrive, so that they wait in the link, once while the
+engine is idle, and then repeatedly in detection, so that the engine pauses at
+the window boundaries before windows 0, 2 and 3. Each restart is timed from
+its request to the first gated pulse, every gated pulse must match a whole
+core_clk pulse, and every soft word must be bit-exact. The check fails on a
+restart over 4 cycles, on fewer than 30 restarts of the root gate and on fewer
+than 30 stops of any clock. Note that the 4-cycle limit applies to the root
+gate only. Stops of the three input clocks are judged by the pulse check and
+the bit-exact output.
+
+The figures below come from the frozen RTL of the r14 layout and from the r14
+final netlist, with seed 1 on 2 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - final netlist
+   * - root gate restarts
+     - 45 (40 on an estimate word, 1 on the queued slot, 4 on a cleared halt)
+     - 45, the same
+   * - worst restart
+     - 2 cycles
+     - 2 cycles
+   * - gated pulses, truncated
+     - 43,784, none
+     - 43,784, none
+   * - soft words
+     - 353, bit-exact
+     - 353, bit-exact
+   * - build, run
+     - 17 s, under 1 s
+     - 474 s, 22 s
+
+On the RTL, seeds 1 to 20 give 38 to 49 restarts, all at 2 cycles. The check
+fails with the partial frames left out (``FAULT=few_restarts``, 21 restarts, 1
+error, on the RTL and on the netlist), a corrupted soft word (1 error), a
+restart limit of 1 cycle (44 errors, as the run ends after 20) and a
+truncated gate (42 errors), each on the RTL. The netlist runs with zero delay,
+so the check judges function and the gate's behaviour, and timing is left to
+static analysis.
 
 Weaknesses
 ==========

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # Run each check on the design, or with --faults on its injected fault, where it must fail
 if [ "${1:-}" = --faults ]; then
   shift
-  RUNS=${*:-"clock_stop:truncated_gate clock_stop:corrupt_word clock_stop:restart_limit four_state:undriven_irq
+  RUNS=${*:-"clock_stop:truncated_gate clock_stop:corrupt_word clock_stop:restart_limit clock_stop:few_restarts four_state:undriven_irq
     cholesky_latency:short_limit"}
 else
   RUNS=${*:-"clock_stop four_state cholesky_latency"}

@@ -69,6 +69,7 @@ module clock_stop_tb;
   int errors = 0;
   int restart_limit = 4;
   int corrupt_word = -1;
+  int partial_frames = 2;
   int unsigned random_state = 32'h2545f491;
 
   function automatic int unsigned random_below(int unsigned limit);
@@ -206,6 +207,9 @@ module clock_stop_tb;
   longint  request_edge;
   int      restarts = 0;
   int      worst_restart = -1;
+  string   request_kind;
+  int      restarts_by_kind [string];
+  bit      halt_before = 1'b0;
   bit      expect_pulse = 1'b0;
   bit      pulse_seen = 1'b0;
   realtime gated_rise_time = 0;
@@ -244,8 +248,12 @@ module clock_stop_tb;
       if (wake && !open && !wake_before && !request_pending) begin
         request_pending = 1'b1;
         request_edge = core_edges;
+        request_kind = (halt_before && !`PROBE_HALT) ? "cleared halt" :
+                       `PROBE_EST_WAITING ? "estimate word" :
+                       `PROBE_SLOT_QUEUED ? "queued slot" : "busy engine";
       end
       wake_before = wake;
+      halt_before = `PROBE_HALT;
       if (request_pending && core_edges - request_edge > longint'(restart_limit + 8)) begin
         fail($sformatf("no gated pulse %0d core cycles after the request at edge %0d", core_edges - request_edge,
                        request_edge));
@@ -266,8 +274,9 @@ module clock_stop_tb;
       int latency;
       latency = int'(core_edges - request_edge);
       restarts++;
-      $display("restart %0d: request at core edge %0d, first gated pulse %0d cycles later", restarts, request_edge,
-               latency);
+      restarts_by_kind[request_kind]++;
+      $display("restart %0d on %s: request at core edge %0d, first gated pulse %0d cycles later", restarts,
+               request_kind, request_edge, latency);
       if (latency > worst_restart) begin
         worst_restart = latency;
       end
@@ -339,20 +348,40 @@ module clock_stop_tb;
   endtask
 
   // Estimate frame, one word at a time with gaps, so that the engine clock stops and restarts between words
-  task automatic send_estimate();
-    for (int word = 0; word < FRAME_WORDS; word++) begin
-      repeat (random_range(8, 300)) @(negedge core_clk);
-      est_valid = 1'b1;
-      est_first = (word == 0);
-      est_data = est_words[slot_index * FRAME_WORDS + word];
-      while (!est_ready) begin
-        @(negedge core_clk);
-      end
+  // Send partial frames ahead of it, each the slot header and random words, which the next est_first
+  // discards. Their words stop and restart the root gate more often within the slot.
+  int estimate_words_sent = 0;
+  bit estimate_sent = 1'b0;
+
+  task automatic send_estimate_word(input logic [31:0] data, input bit first);
+    repeat (random_range(8, 150)) @(negedge core_clk);
+    est_valid = 1'b1;
+    est_first = first;
+    est_data = data;
+    while (!est_ready) begin
       @(negedge core_clk);
-      est_valid = 1'b0;
-      est_first = 1'b0;
-      est_data = '0;
     end
+    @(negedge core_clk);
+    est_valid = 1'b0;
+    est_first = 1'b0;
+    est_data = '0;
+    estimate_words_sent++;
+  endtask
+
+  task automatic send_estimate();
+    for (int partial = 0; partial < partial_frames; partial++) begin
+      int length;
+      length = random_range(8, 14);
+      send_estimate_word(est_words[slot_index * FRAME_WORDS], 1'b1);
+      for (int word = 1; word < length; word++) begin
+        send_estimate_word(random_below(32'hffff_ffff), 1'b0);
+      end
+      $display("partial estimate frame of %0d words sent", length);
+    end
+    for (int word = 0; word < FRAME_WORDS; word++) begin
+      send_estimate_word(est_words[slot_index * FRAME_WORDS + word], word == 0);
+    end
+    estimate_sent = 1'b1;
     $display("estimate of slot %0d sent", slot_number);
   endtask
 
@@ -395,27 +424,55 @@ module clock_stop_tb;
     soft_ready <= (random_below(5) != 0);
   end
 
-  // Halt twice during detection
+  // Halt while the estimate arrives, while idle and at the window boundaries of detection
   int halts_seen = 0;
 
-  initial begin
+  task automatic set_halt();
     logic [31:0] status;
+    $display("halt set at core edge %0d", core_edges);
+    bus_write(CTRL, 32'h1);
+    status = '0;
+    for (int poll = 0; poll < 20000 && !status[1] && frames_done == 0; poll++) begin
+      bus_read(STATUS, status);
+    end
+    if (status[1]) begin
+      halts_seen++;
+      $display("halted at core edge %0d", core_edges);
+    end
+  endtask
+
+  task automatic clear_halt();
+    bus_write(CTRL, 32'h0);
+    $display("halt cleared at core edge %0d", core_edges);
+  endtask
+
+  initial begin
+    int words;
+
+    // Hold estimate words in the link
+    words = random_range(2, 10);
+    wait (estimate_words_sent >= words);
+    set_halt();
+    repeat (random_range(100, 400)) @(negedge hclk);
+    clear_halt();
+
+    // Halt while idle, ahead of the slot
+    wait (estimate_sent);
+    set_halt();
+    repeat (random_range(100, 400)) @(negedge hclk);
+    clear_halt();
+
+    // Wait for detection
     wait (slot_queued_seen);
-    for (int halt_round = 0; halt_round < 2; halt_round++) begin
-      repeat (random_range(3000, 7000)) @(posedge core_clk);
-      $display("halt set at core edge %0d", core_edges);
-      bus_write(CTRL, 32'h1);
-      status = '0;
-      for (int poll = 0; poll < 20000 && !status[1] && frames_done == 0; poll++) begin
-        bus_read(STATUS, status);
+
+    // Pause at each window boundary in turn
+    while (frames_done == 0) begin
+      repeat (random_range(1500, 4000)) @(posedge core_clk);
+      if (frames_done == 0) begin
+        set_halt();
+        repeat (random_range(200, 800)) @(negedge hclk);
+        clear_halt();
       end
-      if (status[1]) begin
-        halts_seen++;
-        $display("halted at core edge %0d", core_edges);
-      end
-      repeat (random_range(200, 800)) @(negedge hclk);
-      bus_write(CTRL, 32'h0);
-      $display("halt cleared at core edge %0d", core_edges);
     end
   end
 
@@ -431,6 +488,7 @@ module clock_stop_tb;
     void'($value$plusargs("slot=%d", slot_index));
     void'($value$plusargs("restart_limit=%d", restart_limit));
     void'($value$plusargs("corrupt_word=%d", corrupt_word));
+    void'($value$plusargs("partial_frames=%d", partial_frames));
     if ($value$plusargs("seed=%d", random_state)) begin
       random_state = random_state * 32'd2654435761 + 32'd1;
     end
@@ -502,8 +560,11 @@ module clock_stop_tb;
     $display("core_clk stops %0d (%0d over 10 us), rx_clk stops %0d, hclk stops %0d", core_stops_done,
              core_long_stops, rx_stops_done, bus_stops_done);
     $display("restarts %0d, gated pulses %0d, halts %0d", restarts, gated_pulses, halts_seen);
+    foreach (restarts_by_kind[kind]) begin
+      $display("restarts on %s: %0d", kind, restarts_by_kind[kind]);
+    end
     if (core_stops_done < STOPS || rx_stops_done < STOPS || bus_stops_done < STOPS) begin
-      fail("fewer than 30 stops of a clock during the slot");
+      fail($sformatf("fewer than %0d stops of a clock during the slot", STOPS));
     end
     if (core_long_stops == 0) begin
       fail("no core_clk stop over 10 us");
@@ -511,12 +572,13 @@ module clock_stop_tb;
     if (halts_seen == 0) begin
       fail("halt never took effect during the slot");
     end
-    if (restarts == 0) begin
-      fail("no restart of the gated clock was seen");
+    if (restarts < STOPS) begin
+      fail($sformatf("%0d restarts of the gated clock, fewer than %0d", restarts, STOPS));
     end
     if (frames_done != 1) begin
       fail($sformatf("%0d soft frames completed, expected 1", frames_done));
     end
+    $display("FIGURE restarts %0d", restarts);
     $display("FIGURE restart_cycles %0d", worst_restart);
     if (errors == 0) begin
       $display("PASS clock_stop");

@@ -64,6 +64,7 @@ case "${FAULT:-}" in
   truncated_gate) DEFINES="-DTRUNCATED_GATE" ;;
   corrupt_word) PLUSARGS="+corrupt_word=100" ;;
   restart_limit) PLUSARGS="+restart_limit=1" ;;
+  few_restarts) PLUSARGS="+partial_frames=0" ;;
   *) finish FAIL "unknown fault $FAULT"; exit 1 ;;
 esac
 
@@ -102,4 +103,4 @@ if [ $status -ne 0 ] || [ "$last" != "PASS clock_stop" ]; then
   finish FAIL "exit status $status, ${last:-no verdict line}"
   exit 1
 fi
-finish PASS "$(grep '^FIGURE' "$OUT/run.log")"
+finish PASS "$(grep '^FIGURE' "$OUT/run.log" | sed 's/^FIGURE //' | paste -sd, - | sed 's/,/, /g')"

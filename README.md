@@ -27,7 +27,7 @@ ended SIGNOFF OPEN, every failure under a pending row. The figures in the table 
 | port registers in shift mode (sign-off rule) | within 1.5 ns of the mean | 2.151 ns (hclk registers 1.21 ns against a mean of 3.36 ns); missed | r16 |
 | slew and capacitance (Liberty and SDC) | no excess | 4,378 pins over 1 ns at ss, the worst at antenna diodes (2.467 ns), 6 capacitance excesses; missed | r16 |
 | antenna rule | no violation | 186 nets over the ratio (worst 455 against 400); missed | r16 |
-| engine clock restart | first full pulse within 4 cycles, none truncated | 2 cycles over 22 restarts, none truncated, on the RTL and on the final netlist | clock-stop check |
+| engine clock restart | first full pulse within 4 cycles, none truncated, over at least 30 restarts in one slot | 2 cycles over 45 restarts, with 30 stops of each clock, none truncated and every soft word bit-exact, on the RTL and on the r14 final netlist (seed 1) | clock-stop check |
 | Cholesky column latency | at most 8 core cycles | 8 cycles | latency check, `tests/cholesky_latency` |
 | static IR drop, each rail | at most 3% | 0.03% (0.62 mV) | r16 |
 | power | (reported) | 101.5 mW at the workload, 51.3 mW of it the SRAMs' stated figure | r16 |
