@@ -3,101 +3,391 @@ nagoya_jd integration notes
 ===========================
 
 nagoya_jd is the joint detector of the TD-SCDMA handset modem, delivered as one
-hard block in sky130hd. It sits between the receive front end, which feeds it
-chips on the west edge, the channel estimator and demapper on the east edge,
-and the AHB fabric on the north edge. The port and register behaviour is given
-in the interface specification.
+hard block in sky130hd with eight SRAM macros inside. It takes chips from the
+receive front end on the west edge, channel estimates from the estimator and
+soft symbols to the demapper on the east edge, and an AHB-Lite slave port on
+the north edge. The port and register behaviour is given in the interface
+specification, and these notes cover what you need to place, clock, reset,
+supply and test the block in the chip.
+
+The block is not signed off. The second whole sign-off run on the layout of
+run r14 (r17) ended ``SIGNOFF OPEN``, and these items are open, each with its
+figure from the first run (r16):
+
+* Setup at the slow corner in functional mode (-0.904 ns, 72 endpoints, r16).
+* Hold in shift mode at the slow corner (-1.896 ns into the synchronizers),
+  output hold in shift mode (-1.059 ns on hrdata) and removal in shift mode
+  (-0.469 ns at the core reset synchronizer), all because the hclk and rx_clk
+  trees arrive about 2 ns before the core_clk tree (r16).
+* The core_clk tree, with 4.225 ns insertion and 0.911 ns skew at the slow
+  corner against 3.0 ns and 0.6 ns, and 524 ps clock-pin slew at the typical
+  corner against 150 ps (r16).
+* The spread of the port registers' clock arrival in shift mode, 2.151 ns from
+  the mean against 1.5 ns (r16).
+* 4,378 pins over the 1 ns slew limit and 6 capacitance excesses at the slow
+  corner (r16).
+* 186 nets over the antenna ratio, the worst at 455 against 400 (r16).
+
+Every figure below names the run that made it, and the views you receive are
+built from the same final database. Treat every figure as provisional until a
+sign-off run passes.
 
 
-Connections by edge
-===================
+Connections and pins
+====================
 
-.. list-table::
+.. list-table:: Pins by edge (abstract of the r14 layout)
    :header-rows: 1
 
    * - edge
+     - layer
+     - pins
      - ports
      - connect to
    * - west
+     - met3
+     - 20
      - rx_clk, rx_rst_n, rx_data[15:0], rx_valid, rx_slot
      - the RF transceiver's receive stream and clock, and the receive reset
    * - north
+     - met2
+     - 89
      - hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready, hrdata[31:0], hreadyout, hresp, irq
      - an AHB-Lite slave port of the fabric and one interrupt input
    * - east
+     - met3
+     - 71
+     - core_clk, est_data[31:0], est_first, est_valid, est_ready, soft_data[31:0], soft_first, soft_valid, soft_ready
+     - the modem clock generator's core clock, the estimator's output link and the demapper's input link
+   * - south
+     - met2
+     - 19
+     - core_rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - the core reset and the chip's test controller
+   * - over the core
+     - met5
+     - 2
+     - VDD, VSS
+     - the chip power grid
+
+The block routes signals and clocks on met1 to met4 only. Tie test_mode and
+scan_en low if the chip has no test controller.
+
+Every input and output has a budget against its clock, counted from the mean
+arrival of that clock at the block's port registers. The budgets in
+functional mode are below, with the worst slack of each interface from the
+hand-off timing reports on the r14 layout. The limit is the largest delay
+outside the block that the port still meets at the slow corner, so the budget
+plus the setup slack.
+
+.. list-table:: Port budgets in functional mode (hand-off timing reports, r14 layout)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ns)
+     - setup slack ss / ff (ns)
+     - hold slack ss / ff (ns)
+     - limit at ss (ns)
+   * - rx_data, rx_valid, rx_slot
+     - rx_clk
+     - 44.0 in
+     - 48.327 / 49.981
+     - 1.144 / 0.347
+     - 92.327
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready
+     - hclk
+     - 11.0 in
+     - 1.428 / 6.321
+     - 0.482 / 0.099
+     - 12.428
+   * - hrdata, irq
+     - hclk
+     - 10.0 out
+     - 7.643 / 8.830
+     - 0.940 / 0.273
+     - 17.643
+   * - est_data, est_first, est_valid
      - core_clk
-     - the modem clock generator's 75 MHz core clock, on the same root as the demapper
-   * - east
-     - est_data[31:0], est_first, est_valid, est_ready
-     - the channel estimator's output link
-   * - east
-     - soft_data[31:0], soft_first, soft_valid, soft_ready
-     - the demapper's input link
-   * - south
-     - core_rst_n
-     - the core reset
-   * - south
-     - test_mode, scan_en, scan_in[7:0], scan_out[7:0]
-     - the chip's test controller, with test_mode and scan_en tied low when it is absent
+     - 6.0 in
+     - 3.519 / 5.825
+     - 0.385 / 0.065
+     - 9.519
+   * - est_ready
+     - core_clk
+     - 5.3 out
+     - 6.237 / 7.184
+     - 1.209 / 0.350
+     - 11.537
+   * - soft_data, soft_first, soft_valid
+     - core_clk
+     - 5.3 out
+     - 5.970 / 7.106
+     - 0.997 / 0.291
+     - 11.270
+   * - soft_ready
+     - core_clk
+     - 6.0 in
+     - 4.027 / 5.983
+     - 0.785 / 0.199
+     - 10.027
+   * - core_rst_n, rx_rst_n, hresetn
+     - none
+     - one period of their own clock (13.333, 97.656 and 20.0 ns)
+     - 12.429, 97.341, 19.685 at ss
+     - not checked, release is synchronized
+     - none
 
-The signal pins are on met2 (north and south edges) and met3 (east and west
-edges), and the block routes signals and clocks on met1 to met4 only. The
-supply pins VDD and VSS are the block's met5 straps, at a pitch of 27.2 um,
-where the chip grid lands on them. Nothing of the block is on met5 but supply.
-Inside the block, met1 rails and met4 straps carry the supply, and each SRAM's
-met4 ring is joined to the met5 straps over it.
+Every port is modelled with a buf_2 driver and a 20 fF load. Unused inputs
+(haddr[1:0], hsize, htrans[0], hwdata[31:16]) and constant outputs (hreadyout,
+hresp and the hrdata bits that no register drives) have no timed path. The
+scan ports in functional mode keep 40% of their chain's clock period, which is
+met (scan_in 5.138 ns and scan_out 3.580 ns of setup slack at ss).
 
-Every input has the budget of the interface specification, counted from the
-mean clock arrival at the block's port registers. The block's insertion delay
-is at most 3.0 ns for core_clk and 3.5 ns for hclk, so that you can balance it
-with the demapper and with the fabric on the same roots. Skew is at most
-0.6 ns in each domain.
+
+Clocks and clock roots
+======================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - source
+     - insertion cap
+     - skew cap
+   * - core_clk
+     - 13.333 ns (75 MHz)
+     - east, met3
+     - the modem clock generator, on the same root as the demapper
+     - 3.0 ns
+     - 0.6 ns
+   * - hclk
+     - 20.0 ns (50 MHz)
+     - north, met2
+     - the AHB fabric clock, on the same root as the fabric
+     - 3.5 ns
+     - 0.6 ns
+   * - rx_clk
+     - 97.656 ns (10.24 MHz)
+     - west, met3
+     - the RF transceiver, asynchronous to the others and stopped between slots
+     - none
+     - 0.6 ns
+
+The three clocks are asynchronous to each other, and every crossing between
+them is synchronized inside the block. Balance your core_clk tree so that the
+demapper's and the estimator's link registers see the edge at the block's mean
+core_clk arrival, and balance the fabric's hclk tree to the block's mean hclk
+arrival, because the port budgets count from those means.
+
+.. list-table:: Clock insertion delay and skew, r14 layout (clock report of run r16; mean from the hand-off timing reports)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest sink (ns)
+     - latest sink (ns)
+     - skew (ns)
+     - mean register arrival (ns)
+   * - core_clk
+     - ss_100C_1v60
+     - 3.314
+     - 4.225 (over the 3.0 cap)
+     - 0.911 (over the 0.6 cap)
+     - 3.456
+   * - core_clk
+     - tt_025C_1v80
+     - 1.824
+     - 2.363
+     - 0.539
+     - not reported
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.182
+     - 1.536
+     - 0.354
+     - 1.232
+   * - hclk
+     - ss_100C_1v60
+     - 1.270
+     - 1.334
+     - 0.064
+     - 1.254
+   * - hclk
+     - tt_025C_1v80
+     - 0.715
+     - 0.755
+     - 0.040
+     - not reported
+   * - hclk
+     - ff_n40C_1v95
+     - 0.475
+     - 0.505
+     - 0.030
+     - 0.473
+   * - rx_clk
+     - ss_100C_1v60
+     - 1.765
+     - 1.866
+     - 0.101
+     - 1.728
+   * - rx_clk
+     - tt_025C_1v80
+     - 0.966
+     - 1.030
+     - 0.063
+     - not reported
+   * - rx_clk
+     - ff_n40C_1v95
+     - 0.640
+     - 0.687
+     - 0.046
+     - 0.630
+
+Insertion is the late rising arrival from the clock pin at every sink, SRAM
+clock pins included, with the 5% derate. The core_clk tree runs from the east
+pin to the root gate at the centre and then over all engine sinks. In r14 it
+misses its insertion and skew caps at the slow corner. The hand-off timing
+reports run at the slow and fast corners only, so the mean arrival at the
+typical corner is not reported.
 
 
 Resets
 ======
 
-The block has three resets, one per clock domain, all active low (core_rst_n,
-rx_rst_n and hresetn). Each is asserted asynchronously and released through a
-two-flop synchronizer in its own domain, so you can drive them from any source
-without synchronizing them yourself. Hold each one low for at least 4 cycles
-of its own clock. The clock may be stopped meanwhile.
+Each clock domain has its own active-low reset. A reset asserts
+asynchronously, so the clock may run or be stopped while it is low, and it is
+released through a two-flop synchronizer in its own domain. You can drive the
+resets from any source without synchronizing them, in any order, alone or
+together.
 
-You can reset any domain while the others run. Nothing hangs, and the block
-recovers by itself. What each reset alone does at the ports is given in the
-interface specification. In short, a core reset loses the slots held in the
-block and any partial frames on the links, an rx reset loses only the slot
-being received, and an hclk reset clears the registers and counters.
+.. list-table:: Resets
+   :header-rows: 1
 
-The AHB reset needs one rule from the fabric. The block's reset ends on the
-second rising edge of hclk after hresetn rises, and the fabric must not select
-the block before then. A transfer sampled at that edge or earlier is answered
-OKAY and lost. A fabric whose own reset synchronizer has two flops on the same
-hresetn meets this rule. After every hclk reset, write SCRAMBLE and TRACK_STEP
-again, because the block returns them to zero and sends that to the core.
+   * - reset
+     - domain
+     - minimum low time
+     - reset ends
+     - first use of the ports after the reset ends
+   * - core_rst_n
+     - core_clk
+     - 4 core_clk cycles, 53.3 ns
+     - on the second rising core_clk edge after core_rst_n rises
+     - est_ready rises at the next core_clk edge, and the estimator may hand over a word from then on. The first soft word is the header of the next detected slot, with soft_first.
+   * - rx_rst_n
+     - rx_clk
+     - 4 rx_clk cycles, 390.6 ns
+     - on the second rising rx_clk edge after rx_rst_n rises
+     - a strobe is taken at the fifth rising rx_clk edge after rx_rst_n rises or later, and strobes at the first four are ignored
+   * - hresetn
+     - hclk
+     - 4 hclk cycles, 80.0 ns
+     - on the second rising hclk edge after hresetn rises
+     - a transfer whose address phase is sampled at the third rising hclk edge after hresetn rises or later is taken. One sampled earlier is answered OKAY and has no effect, and a read returns 0.
+
+The fabric must not select the block before the hclk reset ends. A fabric
+whose own reset synchronizer takes the same hresetn through two flops meets
+this rule.
+
+A reset of one domain leaves the other two domains running, and nothing
+hangs. No port accepts a transfer while the logic behind it is in reset, so
+est_ready and soft_valid are low during a core reset.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core_rst_n
+     - The slot in detection and every queued slot are lost, and both receive buffers are freed. A soft frame in progress stops, so the demapper must drop a frame that ends early. A partial estimate frame is lost, and the link discards words until the next est_first. The core asks the bus side for a new configuration snapshot, and the halt level is synchronized again.
+   * - rx_rst_n
+     - The slot being written is abandoned and only its buffer is freed. A slot that is queued or in detection is kept.
+   * - hresetn
+     - Every register returns to its reset value, so CTRL (and with it a halt), the counters, IRQ_STATUS and irq are cleared. Detection and both links go on. Write SCRAMBLE and TRACK_STEP again after every hclk reset, because the block sends their reset values (zero) to the core.
+
+The testbench runs each reset alone in mid-traffic, and all three together at
+their minimum lengths (runs reset_each and reset_all). The hand-off timing
+reports check recovery and removal at every asynchronous reset pin, 7,315 of
+them in the r14 layout. In functional mode every pin meets both at the slow
+and fast corners, with a worst recovery slack of 7.064 ns (ss) and a worst
+removal slack of 0.129 ns (ff, rx_clk). The six flops of the three reset
+synchronizers take their reset straight from the pin, so their release has no
+clock check in functional mode and is resolved by the synchronizer.
 
 
 Clock stops
 ===========
 
-The block stops its own engine clock, behind a latch-based root gate, when no
-slot is queued, and when it is halted through CTRL. You do not need to stop
-core_clk for power.
+The block stops its own engine clock behind a root gate, the kit's latch-based
+sdlclkp_4 cell, so you do not need to stop core_clk to save power. The gate closes when no slot is
+queued, the engine is idle and no estimate word waits, or when CTRL.halt is
+set. A halt takes effect only at the next window boundary, with no SRAM read
+in flight and nothing waiting on a link. The gate opens again on a queued
+slot, an estimate word at the link or a cleared halt.
 
-You can also stop any of the three clocks from outside, at any time and for any
-length, without losing or duplicating a chip or a symbol.
+The first full gated pulse follows within 4 core_clk cycles of the restart
+request, and no pulse is ever truncated. The request is the core_clk edge at
+which the wake condition is registered in the core domain, or for a cleared
+halt the edge at which the halt synchronizer's output falls. The clock-stop
+check measured 2 cycles over 22 restarts, with none truncated, on the RTL and
+on the final netlist of the r14 layout (run r16).
 
-* core_clk. The receive buffers are written on rx_clk, so chips keep arriving
-  and detection only waits. Once both buffers are held, further slots are
-  dropped and counted in SLOTS_DROPPED.
-* rx_clk. The transceiver can stop it between slots. Give it at least 4 more
-  rising edges after the last chip of a slot, so that the slot is queued, and 4
-  cycles after a restart before the next strobe.
-* hclk. Detection goes on with the last configuration. Events during the stop
-  are not all counted.
+You can also stop any of the three clocks from outside, for any length,
+without losing or duplicating a chip or a symbol, under these rules.
 
-When the engine clock restarts, the first full pulse follows within 4 core_clk
-cycles of the request, and no pulse is truncated.
+.. list-table:: Stopping a clock from outside
+   :header-rows: 1
+
+   * - clock
+     - when
+     - what to observe
+   * - core_clk
+     - at any time
+     - Chips keep arriving on rx_clk and detection waits. Once both receive buffers are held, further slots are dropped and counted in SLOTS_DROPPED. No word moves on either link.
+   * - rx_clk
+     - between slots, or at any time
+     - Give at least 4 rising rx_clk edges after the edge that samples a slot's 864th chip before you stop the clock, so that the slot is queued. After a restart, give 4 rising edges before the next strobe. A partial slot goes on with the next chip after the restart.
+   * - hclk
+     - at any time
+     - Detection goes on with the last configuration and halt level. Events during the stop are counted when hclk restarts, up to 3 of each kind and one dropped slot.
+
+Every output of a stopped domain holds its value.
+
+
+Power
+=====
+
+The block's grid has met1 rails, met4 straps (1.6 um wide, 27.14 um pitch)
+and met5 straps (1.6 um wide, 27.2 um pitch), and each SRAM's ring is joined
+to the met5 straps over it. The supply pins VDD and VSS are the met5 straps
+themselves. They run east to west across the core, from x = 11.04 um to
+x = 2339.1 um, with VDD and VSS alternating 13.6 um apart. met5 belongs to the
+chip grid, so your grid must reach the block on met5. Continue every strap
+across the 11 um margin at the west and east edges to your met5 straps or
+ring, at the positions given in the abstract. The abstract marks every layer,
+met5 included, as blocked over the whole block, so no chip wire can cross it.
+
+.. list-table:: Power figures (run r16, r14 layout)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - basis
+   * - static IR drop, each rail
+     - 0.62 mV, 0.03% of the supply, against the block's share of 3%
+     - 4 mW assumed per SRAM
+   * - power at the workload run
+     - 101.5 mW
+     - the activity of the testbench's sustained eight-code workload
+   * - of which SRAMs
+     - 51.3 mW
+     - the macros' own typical Liberty figures
+
+The drops of the levels add, so the drop of your grid up to the block's met5
+straps comes on top of the block's own, and the 3% limit is shared between the
+levels.
 
 
 Test
@@ -105,23 +395,99 @@ Test
 
 The block has two modes, functional and scan shift. In shift, set test_mode
 and scan_en to 1 and drive the 20 MHz test clock into core_clk, rx_clk and
-hclk. The root gate is then open through its test enable, and each reset comes
-straight from its pin.
+hclk. The root gate is then open through its test enable, and each reset
+comes straight from its pin. In functional mode both test pins must be 0.
 
-There are eight scan chains, each in one clock domain. Chains 0 to 5 shift on
-core_clk, chain 6 on hclk and chain 7 on rx_clk. Chain ``n`` runs from
-scan_in[n] to scan_out[n]. In the latest placement, chains 0 to 5 hold 1,176
-or 1,177 flops each, chain 6 holds 168 and chain 7 holds 169. Synchronizer flops are not
-on the chains. The tester budget is 20 ns on every port in shift.
+.. list-table:: Scan chains (scan shift check of run r16)
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - clock port
+     - flops per chain
+   * - 0 to 5
+     - core
+     - core_clk
+     - 1,156 or 1,157
+   * - 6
+     - bus
+     - hclk
+     - 168
+   * - 7
+     - receive
+     - rx_clk
+     - 169
+
+Chain ``n`` runs from scan_in[n] to scan_out[n]. Synchronizer flops are not on
+the chains. The tester budget is 20 ns on every port in shift, 40% of the
+test period. Setup in shift mode has 19.384 ns of slack at ss, but hold and
+removal are open (hand-off timing reports, r14 layout): hold -1.895 ns at ss
+and -0.747 ns at ff inside the block, output hold -0.999 ns at ss on hrdata
+and irq, and removal -0.527 ns at ss and -0.163 ns at ff at the core reset
+synchronizer. The sign-off gave -1.896 ns, -1.059 ns and -0.469 ns at ss for
+the same checks (r16). Until they are closed, scan shift is not guaranteed
+at either corner.
+
+
+Timing at the boundary
+======================
+
+The hand-off timing reports time the final database with the extracted
+parasitics of its corner, one session for each mode and corner. Their worst
+figures on the r14 layout are below.
+
+.. list-table:: Hand-off timing reports, r14 layout (slack in ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - recovery
+     - removal
+   * - func, ss_100C_1v60
+     - -0.902 (TNS -17.527)
+     - 0.367
+     - 7.064
+     - 0.367
+   * - func, ff_n40C_1v95
+     - 5.698
+     - 0.065
+     - 10.782
+     - 0.129
+   * - shift, ss_100C_1v60
+     - 19.384
+     - -1.895
+     - 22.516
+     - -0.527 (2 pins)
+   * - shift, ff_n40C_1v95
+     - 22.930
+     - -0.747
+     - 26.257
+     - -0.163 (2 pins)
+
+The SRAM macros have a typical Liberty view only. Timing at the slow and fast
+corners therefore uses that view with a 10% derate on the macros, and these
+figures are estimates:
+
+* The slack of every path that starts or ends at an SRAM pin, at ss and ff.
+  The worst SRAM read path has 5.53 ns of setup slack at ss in the r14 layout.
+* The Liberty timing models at ss_100C_1v60 and ff_n40C_1v95, wherever an arc
+  passes an SRAM.
+* The SRAM share of the power (51.3 mW of 101.5 mW), and so the total.
+
+No port path passes an SRAM, so the port budgets, the recovery and removal
+figures and the hclk figures do not rest on the SRAM view. The 4 mW per SRAM
+in the IR analysis is an assumption of the specification, not a measurement.
 
 
 Hand-off views
 ==============
 
-Each view has a make target of its own, and every target builds the layout
-first if it is out of date. The corners are ss_100C_1v60 (slow), tt_025C_1v80
-(typical) and ff_n40C_1v95 (fast). Files land in the flow folder
-(``build/flow``, or ``FLOW_OUT``).
+``make handoff`` builds every view from a clean checkout, each from the final
+database, and every target builds the layout first if it is out of date. The
+views are build products and are not kept in the repository. The corners are
+ss_100C_1v60 (slow), tt_025C_1v80 (typical) and ff_n40C_1v95 (fast). Files land
+in the flow folder (``build/flow``, or ``FLOW_OUT``).
 
 .. list-table::
    :header-rows: 1
@@ -133,29 +499,40 @@ first if it is out of date. The corners are ss_100C_1v60 (slow), tt_025C_1v80
    * - GDS
      - ``make gds``
      - 6_final.gds
-     - the routed layout with the SRAM macros
+     - the routed layout with the kit's SRAM layouts merged in
    * - LEF
      - ``make lef``
      - views/nagoya_jd.lef
-     - the abstract, with signal pins on met2 and met3 and supply pins on met5
+     - the abstract, with signal pins on their edges on met2 and met3 and the supply pins on met5
    * - Liberty
      - ``make liberty``
      - views/nagoya_jd_CORNER.lib
-     - the timing model at each corner, each written in a session with only its own corner loaded
+     - the timing model at each of the three corners, each written in a session with only its own corner loaded, in functional mode
    * - netlist
      - ``make netlist``
-     - 6_final.v
-     - the final Verilog netlist, scan chains included, without fill and tap cells
+     - views/nagoya_jd.v, views/nagoya_jd_pg.v
+     - the final Verilog netlist with scan chains, without supply pins and with them (VDD and VSS, tap cells included); fill cells are left out of both
    * - SPEF
      - ``make spef``
      - 6_final_CORNER.spef
-     - extracted parasitics at each corner
+     - extracted parasitics at each of the three corners
    * - SDC
      - ``make sdc``
-     - views/nagoya_jd.sdc
-     - the functional constraints, with those of the shift mode kept beside them in the repository
+     - views/nagoya_jd_func.sdc, views/nagoya_jd_shift.sdc
+     - the constraints of each mode at the block's boundary, with port objects only
+   * - timing reports
+     - ``make timing-reports``
+     - views/timing/MODE_CORNER/
+     - func and shift at ss_100C_1v60 and ff_n40C_1v95: setup, hold, recovery and removal paths, every asynchronous reset pin, every port against its budget, and a summary
 
-No view has been signed off yet, and the open items are listed in the README.
-The SRAM macros have a typical Liberty view only. The block's
-timing at the slow and fast corners therefore rests on that view with a 10%
-derate, and its SRAM paths are estimates.
+The boundary constraints keep the clocks ideal, so each port delay is the plain
+budget against its clock. They suit the block's Liberty model, whose arcs
+already hold the insertion delay. If you time the netlist with its SPEF and
+propagated clocks instead, add the mean register arrival of the corner (clock
+roots table) to every input delay and subtract it from every output delay, so
+that the budgets keep counting from that arrival.
+
+A timing report fails when a file that it reads is missing or when a section
+comes out empty, for example a reset pin with no check. ``make
+timing-reports-fault`` shows both cases failing. Short excerpts of the reports
+on the r14 layout are kept with the run records.

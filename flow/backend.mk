@@ -9,9 +9,16 @@ CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_LEFS = $(FLOW_OUT)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(FLOW_OUT)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 FINAL_FILES = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v \
               $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/6_final_$(c).spef) $(FLOW_OUT)/views/nagoya_jd.lef
-HANDOFF = $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(FLOW_OUT)/views/nagoya_jd.sdc
+VIEW_MODES = func shift
+REPORT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+NETLISTS = $(FLOW_OUT)/views/nagoya_jd.v $(FLOW_OUT)/views/nagoya_jd_pg.v
+BOUNDARY_SDCS = $(foreach m,$(VIEW_MODES),$(FLOW_OUT)/views/nagoya_jd_$(m).sdc)
+TIMING_REPORTS = $(foreach m,$(VIEW_MODES),$(foreach c,$(REPORT_CORNERS),$(FLOW_OUT)/views/timing/$(m)_$(c)/summary.rpt))
+HANDOFF = $(FINAL_FILES) $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(NETLISTS) $(BOUNDARY_SDCS) \
+          $(TIMING_REPORTS)
 
-.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift routed-picture gds lef liberty netlist spef sdc
+.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift routed-picture gds lef liberty netlist spef sdc \
+  timing-reports timing-reports-fault
 
 # Clock tree
 cts: $(FLOW_OUT)/4_cts.odb
@@ -46,23 +53,61 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/final.tcl flow/stream_gds.
 	$(foreach f,$(FINAL_FILES),test -f $(f);)
 
 # Hand-off views
-# The final stage writes the GDS, netlist, abstract and parasitics with its database. Timing views are
-# written one session per corner.
+# The final stage writes the GDS, abstract and parasitics with its database. Netlists, boundary
+# constraints, timing models and timing reports are read from that database afterwards, timing models
+# and reports one session per corner.
 handoff: $(HANDOFF)
 gds: $(FLOW_OUT)/6_final.gds
 lef: $(FLOW_OUT)/views/nagoya_jd.lef
 liberty: $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib)
-netlist: $(FLOW_OUT)/6_final.v
+netlist: $(NETLISTS)
 spef: $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/6_final_$(c).spef)
-sdc: $(FLOW_OUT)/views/nagoya_jd.sdc
+sdc: $(BOUNDARY_SDCS)
+timing-reports: $(TIMING_REPORTS)
 
 $(filter-out $(FLOW_OUT)/6_final.odb,$(FINAL_FILES)): $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/views/func_view.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(FLOW_OUT)/views/nagoya_jd.sdc: constraints/func.sdc
-	cp $< $@
+# Netlists with and without supply pins
+$(NETLISTS) &: $(FLOW_OUT)/6_final.odb flow/boundary_views.tcl
+	@echo "== netlists"
+	VIEW=netlist $(BACKEND_OPENROAD) flow/boundary_views.tcl 2>&1 | tee $(FLOW_OUT)/views/netlists.log
+	$(foreach f,$(NETLISTS),test -f $(f);)
+
+# Boundary constraints of each mode
+$(FLOW_OUT)/views/nagoya_jd_%.sdc: constraints/%.sdc $(FLOW_OUT)/6_final.odb flow/boundary_views.tcl
+	@echo "== boundary constraints, $* mode"
+	VIEW=$* $(BACKEND_OPENROAD) flow/boundary_views.tcl 2>&1 | tee $(FLOW_OUT)/views/nagoya_jd_$*_sdc.log
+	test -f $@
+
+# Timing reports of each mode at the slow and fast corners
+# The stem is MODE_CORNER, for example func_ss_100C_1v60.
+$(FLOW_OUT)/views/timing/%/summary.rpt: $(FLOW_OUT)/6_final.odb $(foreach c,$(REPORT_CORNERS),$(FLOW_OUT)/6_final_$(c).spef) \
+  flow/timing_views.tcl constraints/func.sdc constraints/shift.sdc
+	@echo "== timing reports $*"
+	mkdir -p $(FLOW_OUT)/views/timing
+	REPORT_MODE=$(firstword $(subst _, ,$*)) REPORT_CORNER=$(subst $(firstword $(subst _, ,$*))_,,$*) \
+	  $(BACKEND_OPENROAD) flow/timing_views.tcl 2>&1 | tee $(FLOW_OUT)/views/timing/$*.log
+	test -f $@
+
+# Timing reports on a missing SPEF and on constraints that drop every reset check, each of which must fail
+timing-reports-fault: $(FLOW_OUT)/6_final.odb flow/timing_views.tcl constraints/func.sdc
+	@echo "== timing reports on a missing SPEF and on constraints without reset checks, which must fail"
+	mkdir -p $(FLOW_OUT)/views/timing
+	if REPORT_MODE=func REPORT_CORNER=ss_100C_1v60 REPORT_SPEF=$(FLOW_OUT)/missing.spef \
+	  $(BACKEND_OPENROAD) flow/timing_views.tcl > $(FLOW_OUT)/views/timing/fault_spef.log 2>&1; then \
+	  echo "timing reports passed without parasitics"; exit 1; fi
+	grep "TIMING REPORT FAIL: no .*missing.spef" $(FLOW_OUT)/views/timing/fault_spef.log
+	cp constraints/func.sdc $(FLOW_OUT)/views/timing/fault_no_reset_checks.sdc
+	echo 'set_false_path -to [all_registers -async_pins]' >> $(FLOW_OUT)/views/timing/fault_no_reset_checks.sdc
+	if REPORT_MODE=func REPORT_CORNER=ss_100C_1v60 REPORT_SDC=$(FLOW_OUT)/views/timing/fault_no_reset_checks.sdc \
+	  $(BACKEND_OPENROAD) flow/timing_views.tcl > $(FLOW_OUT)/views/timing/fault_no_reset_checks.log 2>&1; then \
+	  echo "timing reports passed on constraints without reset checks"; exit 1; fi
+	grep "FAIL  recovery: no path" $(FLOW_OUT)/views/timing/fault_no_reset_checks.log
+	grep "FAIL  .* asynchronous reset pins have no recovery or removal check" $(FLOW_OUT)/views/timing/fault_no_reset_checks.log
+	@echo "timing reports failed on both faults, as they must"
 
 $(FLOW_OUT)/views/nagoya_jd_%.lib: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/views/func_view.sdc flow/final.tcl
 	@echo "== timing view $*"
