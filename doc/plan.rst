@@ -824,14 +824,16 @@ held to 3% of the supply on each rail with 4 mW for each SRAM.
 
 The core_clk tree starts at a clkbuf_16 just inside the east pin, which drives
 the trunk to the root gate at the centre of the core. Below the gate the sinks
-are halved across the longer side of their spread until each leaf has at most
-36, the leaves are grouped by 16 and those by four, so three buffer stages
-follow the gate, each buffer at the centroid of what it drives. The ungated
-branch hangs below a clkbuf_16 beside the gate and is built the same way, so
-that both branches have the same depth. Clock nets are routed on met3 and met4 only, the horizontal and
-vertical layers with the lowest resistance below the chip grid. The SRAM clock
-pins are taken off the macro tree and hung on the register tree. hclk and
-rx_clk have small trees next to their pins.
+are split by count into 4, 4 and 8 parts, each part driven by its own clkbuf_16
+at its parent's hub, and then into leaves of at most 14 sinks at their
+centroids, so every sink has the same depth (derived under core_clk tree
+below). The ungated branch hangs below a clkbuf_16 beside the gate, and delay
+cells balance it to the gated tree. Clock nets are routed on met3 and met4
+only, the horizontal and vertical layers with the lowest resistance below the
+chip grid. The SRAM clock pins are taken off the macro tree and hung on the
+register tree, and each receive-buffer rx_clk pin has a clkbuf_16 of its own.
+hclk and rx_clk have small trees next to their pins, delayed at their ports to
+the core_clk tree's mean arrival.
 
 Each group of pins is held to its gap. The receive pins lie on the west edge
 between the two receive buffers, the AHB pins on the north edge between u_col1
@@ -1056,59 +1058,110 @@ chosen LANES = 3 the workload run measures 43,625 cycles, 3,595 fewer than
 planned, which fits with 1,375 cycles to spare. Built with LANES = 4, the same
 run measures 37,779 cycles.
 
-core_clk insertion
-------------------
+core_clk tree
+-------------
 
-The cap is 3.0 ns from the core_clk pin to every sink at the slow corner. The
-pin is on the east edge, so the longest path is the trunk to the root gate at
-the centre (about 1.1 mm) and then a spine to the far western corner (about
-1.1 mm across and 1.2 mm up or down). The stage delays below are read from the
-kit's ss_100C_1v60 Liberty at an input slew of 0.15 ns. A met4 wire of 0.3 um
-has about 0.076 pF and 187 ohm per millimetre, so its own RC delay is about
-7 ps per millimetre and the repeaters dominate.
+The cap is 3.0 ns from the core_clk pin to every sink at the slow corner, with
+at most 0.6 ns of skew, and the sign-off allows at most 150 ps of slew at any
+clock pin at the typical corner. The tree has 6,744 gated sinks (the engine's
+registers and its 12 SRAM clock pins) and 218 ungated ones. The SRAM capture
+registers sit at the macros' pins, at the die's edges, so the sinks cover the
+whole die. The pin is on the east edge and the root gate at the centre, so the
+longest path is the 1.1 mm trunk to the gate and then about 2.4 mm to the far
+corners.
 
-.. list-table:: Insertion budget, slow corner, before extraction
+The leaf size follows from the slew bar. At the typical corner a clkbuf_16 has
+an output transition of about 0.05 ns plus 0.93 ns per pF above 28 fF, so
+0.12 ns at 0.10 pF. A leaf of at most 14 sinks (2.3 fF each) within 200 um
+(half perimeter) carries 0.05 to 0.10 pF and gives 70 to 120 ps at the pins,
+and about 1.6 times that at the slow corner.
+
+Above the leaves, the stage delay follows from the load. At the slow corner a
+clkbuf_16 takes about 0.16 ns plus 1.0 ns per pF, and more with a slow input.
+In the r14 tree every buffer drove all its children across its region, at 290
+to 460 fF, and took 0.5 to 1.04 ns. Here the sinks are split by count into 4,
+then 4, then 8 parts (128 parts of about 53 sinks), and every part has its own
+clkbuf_16 at its parent's hub, the centroid of the parent's sinks. That buffer
+drives one wire to its part's hub and the next bank's inputs (7.5 fF each), 0.12
+to 0.24 pF. At the last level a part's leaves are shared out among buffers at
+the hub, at most four to a buffer, because a sparse part at the die's edge
+breaks into many leaves. Every sink then has the same six cells from the pin.
+
+.. list-table:: core_clk path, slow corner, placement estimates (run r18)
    :header-rows: 1
 
    * - stage
      - cell and load
      - delay (ns)
-   * - input buffer at the east pin
-     - clkbuf_16, 1 mm of met4 and a buffer (0.10 pF)
-     - 0.38
-   * - trunk repeater, about 1 mm in
-     - clkbuf_16, 0.10 pF
-     - 0.38
-   * - root gate at the centre
-     - sdlclkp_4, spine drivers (0.05 pF)
-     - 0.48
-   * - spine to the far corner, about 2.3 mm
-     - two clkbuf_16, 0.10 pF each
-     - 0.76
-   * - leaf levels
-     - clkbuf_8 (0.06 pF), then clkbuf_4 (0.05 pF)
-     - 0.77
-   * - wire RC of the long runs and slew loss
+   * - port and its wire
      -
-     - 0.05
+     - 0.10
+   * - input buffer at the east pin
+     - clkbuf_16, 1.1 mm trunk (0.21 pF)
+     - 0.47
+   * - root gate at the centre
+     - sdlclkp_4, four bank inputs (0.035 pF)
+     - 0.50 to 0.56
+   * - levels 1 to 3
+     - clkbuf_16, 0.12 to 0.24 pF each
+     - 1.2 to 1.6
+   * - leaf
+     - clkbuf_16, 0.05 to 0.10 pF
+     - 0.30 to 0.48
    * - total
      -
-     - 2.82
+     - 2.61 to 3.22
 
-This leaves about 0.2 ns to the cap, which a 5% late derate (0.14 ns) nearly
-uses. Each further millimetre of path costs about one more repeater stage
-(0.38 ns), so a die larger than 2.25 by 2.45 mm leaves no margin for this
-tree. The tree therefore has no unit gates, the root gate sits at the centre
-rather than at the pin, and the ungated branch is kept small.
+The ungated branch has a clkbuf_16 beside the gate and splits of 2, 2 and 2.
+Its mean arrival is brought up to the gated tree's by delay cells below that
+buffer. The hclk and rx_clk trees are built by the tool and delayed at their
+ports in the same way, so that in shift mode, with one test clock on every
+port, the port registers of all three domains arrive within the 1.5 ns spread
+and paths between the domains see no large skew.
 
-The clock tree stage (run record r06_clock_tree) measures 3.32 ns of core_clk
-insertion and 0.48 ns of skew at the slow corner, with placement wire estimates
-and the 5% late derate, so the cap is missed by about 0.3 ns. With their real
-loads, the clkbuf_16 stages take 0.45 to 0.70 ns each against the 0.38 ns of
-this budget, and the gate 0.52 to 0.60 ns. The latest sinks are in the
-ungated branch, whose 218 sinks are spread over the die. hclk comes to 1.39 ns
-of insertion and 0.08 ns of skew, and rx_clk to 1.93 ns and 0.12 ns. The
-insertion on the extracted layout is not yet measured.
+The tree designs below were built on the same placement and measured at the
+clock tree stage with placement estimates. Splits with fewer levels load each
+buffer with more bank inputs, and buf_16 (13.3 fF of input) loses on the banks
+what it gains in drive.
+
+.. list-table:: core_clk tree designs, slow corner, placement estimates
+   :header-rows: 1
+
+   * - design
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+   * - r14: halves to leaves of 36, one buffer for each group of 16 leaves, a ring at the gate
+     - 2.94
+     - 3.63
+     - 0.69
+   * - splits of 4, 4, 4, leaves of 14
+     - 2.67
+     - 3.34
+     - 0.67
+   * - splits of 8, 16, leaves of 14 within 120 um
+     - 2.51
+     - 3.38
+     - 0.86
+   * - splits of 4, 16 with buf_16
+     - 3.09
+     - 3.65
+     - 0.56
+   * - splits of 4, 4, 8 with buf_16
+     - 2.69
+     - 3.31
+     - 0.62
+   * - splits of 4, 4, 8 with clkbuf_16 (built)
+     - 2.61
+     - 3.22
+     - 0.61
+
+The built tree misses the cap by about 0.2 ns at placement estimates, and the
+routed wires add about 0.35 ns more. The floor is set by the six cells in
+series, each 0.4 to 0.6 ns at the slow corner, and no split removes one of
+them without loading the others. A non-default rule with wider spacing on the
+upper levels was not tried, because those wires cross the SRAM pin edges whose
+gcells are already over capacity.
 
 Port budgets
 ------------

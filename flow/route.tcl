@@ -1,7 +1,7 @@
 # Global routing, antenna repair and detailed routing
 
 source flow/libraries.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 read_db $flow_out/4_cts.odb
 source flow/parasitics.tcl
 set ::clock_tree_built 1
@@ -102,5 +102,20 @@ detailed_route \
   -output_drc $flow_out/reports/5_2_route_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
+write_db $flow_out/5_2_route.odb
+
+# Repair the antennas left after detailed routing
+# Ratios from the routed wires differ from the global route's, and r14 ended with 186 nets over. Each
+# round adds diodes where the jumpers can't serve and routes them in the same router session.
+set antenna_round 0
+while {[set antenna_nets [check_antennas]] > 0 && $antenna_round < 4} {
+  incr antenna_round
+  puts "antenna round $antenna_round: $antenna_nets nets over the ratio"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+  check_placement -verbose
+  detailed_route -output_drc $flow_out/reports/5_2_route_drc_$antenna_round.rpt -droute_end_iter 30 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "antenna round $antenna_round: $violations router violations"
+}
+puts "after detailed routing: [check_antennas -report_file $flow_out/reports/5_2_antennas.rpt] antenna nets, $violations router violations"
 write_db $flow_out/5_route.odb
-check_antennas -report_file $flow_out/reports/5_2_antennas.rpt
