@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/libraries.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set mode $::env(ECO_MODE)
 set eco_source $::env(ECO_SOURCE)
 set eco_name $::env(ECO_NAME)
@@ -9,6 +9,17 @@ read_db $flow_out/$eco_source.odb
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# Keep a copy of every routed wire
+# Extraction rewrites each wire into long ordered paths and drops the router's patch rectangles, and
+# the router cannot read that form back. Each net's copy is held as its global wire until the
+# extraction is done.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
+}
 
 # Extract the routed layout at both corners
 # The slow corner takes the kit's maximum rules and the fast corner its minimum rules, as in the final stage.
@@ -18,7 +29,6 @@ foreach {corner rule spef_corner} {slow max ss_100C_1v60 fast min ff_n40C_1v95} 
   write_spef $flow_out/${eco_source}_$spef_corner.spef
   read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
-set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -29,33 +39,86 @@ proc slack_summary {} {
     [expr {[sta::worst_slack_cmd min] * 1e9}]
 }
 
-# List the nets whose wires hold a segment that is neither horizontal nor vertical
-# Such segments appeared in routed nets during the ECO, and the router stops on them (DRT-1010).
-proc skewed_nets {} {
-  set nets {}
+# Find the nets that the router would read back wrongly
+# Extraction reorders each wire into long paths. The router's reader then misses a turn into an
+# extended point, which gives a slanted segment (DRT-1010), and takes the layer after every via in
+# a path from the path's first layer, which puts wires on the wrong layer after a second via.
+proc misread_nets {} {
+  set slanted {}
+  set layered {}
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} continue
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    set previous {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {[llength $previous] == 2 && [lindex $previous 0] != [lindex $point 0] && [lindex $previous 1] != [lindex $point 1]} {
-          lappend nets $net
+    set op [$decoder next]
+    set turn 0
+    set end {}
+    set last {}
+    set vias 0
+    set found 0
+    while {$op != $odb::dbWireDecoder_END_DECODE && !$found} {
+      set begin [expr {$turn ? $end : {}}]
+      set end {}
+      set turn 0
+      while {1} {
+        if {$op <= 3} {
+          set vias 0
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {$begin eq {}} {
+            set begin $point
+          } else {
+            set end $point
+          }
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+          if {[incr vias] == 2} {
+            lappend layered $net
+          }
+          if {$begin eq {}} {
+            set begin $last
+          }
+        }
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_POINT && $end ne {}} {
+          set x [lindex [$decoder getPoint] 0]
+          set turn [expr {([lindex $begin 0] == [lindex $end 0]) != ([lindex $end 0] == $x)}]
+        }
+        if {$op <= 3 || $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA
+            || $op == $odb::dbWireDecoder_END_DECODE || $turn} {
+          set last [expr {$end ne {} ? $end : $begin}]
           break
         }
-        set previous $point
-      } elseif {$op != $odb::dbWireDecoder_VIA && $op != $odb::dbWireDecoder_TECH_VIA} {
-        set previous {}
+      }
+      if {$end ne {} && [lindex $begin 0] != [lindex $end 0] && [lindex $begin 1] != [lindex $end 1]} {
+        lappend slanted $net
+        set found 1
       }
     }
   }
-  return $nets
+  return [list $slanted [lsort -unique $layered]]
 }
 
-puts "before ECO: [slack_summary], [llength [skewed_nets]] skewed nets"
+# Put the routed wires back in place of the extracted ones
+lassign [misread_nets] slanted layered
+set report [open $flow_out/reports/${eco_name}_slanted_nets.txt w]
+puts $report [join [lmap net $slanted {$net getName}] \n]
+close $report
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+}
+puts "extracted wires: [llength $slanted] nets read back with a slanted segment, [llength $layered] with a wrong layer after a via, routed wires restored"
+lassign [misread_nets] slanted layered
+if {[llength $slanted] || [llength $layered]} {
+  error "[llength $slanted] nets still read back slanted and [llength $layered] on a wrong layer"
+}
+
+puts "before ECO: [slack_summary]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Record every cell's master and place
@@ -171,58 +234,22 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again, [llength [skewed_nets]] skewed nets"
+puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
-# Route the skewed nets again too
-set skewed [skewed_nets]
-foreach net $skewed {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "after incremental global route: [llength $skewed] skewed nets, routed again"
-
-# Route in detail, again after destroying the wires that the router cannot read back
-# Read from the database, some of the router's own wires give DRT-1010: a short wrong-way jog and the
-# next segment of the same layer read as one slanted wire. Each failed attempt destroys the wires of the
-# nets that it names, which are then routed again from their guides.
-proc run_detailed_route {report} {
-  detailed_route -output_drc $report -verbose 1
-}
-
-proc route_eco {report} {
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    set ::route_log ""
-    if {![catch {tee -variable ::route_log [list run_detailed_route $report]} message]} {
-      return
-    }
-    set names {}
-    foreach {match name} [regexp -all -inline -- {(?n)non-orthogonal wire .*? on net (\S+)$} $::route_log] {
-      lappend names [string trim $name]
-    }
-    set names [lsort -unique $names]
-    if {![llength $names]} {
-      error "detailed routing failed: $message"
-    }
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "detailed routing failed on $name, which has no wire to destroy"
-      }
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "detailed routing attempt $attempt: destroyed the wires of [llength $names] nets it could not read"
-  }
-  error "detailed routing failed after 10 attempts"
-}
-
 # Route the touched nets, then repair any antenna that the new wires broke
-route_eco $flow_out/reports/${eco_name}_drc.rpt
+detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
 if {[check_antennas]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  route_eco $flow_out/reports/${eco_name}_drc.rpt
+  detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
 }
-check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
 global_connect
 
-puts "after ECO: [slack_summary]"
+puts "after ECO: [slack_summary], $violations routing violations, $antennas nets with antenna violations"
+if {$violations > 0} {
+  puts "ECO FAIL: detailed routing ends with $violations violations"
+  exit 1
+}
 write_db $flow_out/$eco_name.odb
