@@ -108,14 +108,36 @@ write_db $flow_out/5_2_route.odb
 # Ratios from the routed wires differ from the global route's, and r14 ended with 186 nets over. Each
 # round adds diodes where the jumpers can't serve and routes them in the same router session.
 set antenna_round 0
+set drc_report $flow_out/reports/5_2_route_drc.rpt
 while {[set antenna_nets [check_antennas]] > 0 && $antenna_round < 4} {
   incr antenna_round
   puts "antenna round $antenna_round: $antenna_nets nets over the ratio"
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   check_placement -verbose
-  detailed_route -output_drc $flow_out/reports/5_2_route_drc_$antenna_round.rpt -droute_end_iter 30 -verbose 1
+  set drc_report $flow_out/reports/5_2_route_drc_$antenna_round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "antenna round $antenna_round: $violations router violations"
+}
+
+# Route again the nets of any violation that the rounds left
+# In r18 two met1 shorts outlived four rounds, and with both nets' wires removed the router cleared them.
+set clear_round 0
+while {$violations > 0 && $clear_round < 2} {
+  incr clear_round
+  set report [open $drc_report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  close $report
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clearing round $clear_round: wires of [llength $names] nets removed"
+  set drc_report $flow_out/reports/5_2_route_drc_clear_$clear_round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
+  set violations [detailed_route_num_drvs]
 }
 puts "after detailed routing: [check_antennas -report_file $flow_out/reports/5_2_antennas.rpt] antenna nets, $violations router violations"
 write_db $flow_out/5_route.odb
