@@ -88,13 +88,13 @@ exist yet.
      - serious
      - No unit gates. The core_clk pin is on the east edge, and the trunk and spines run on the upper layers (met3 and met4) with clkbuf_16 about every millimetre, estimated at 2.8 ns.
      - insertion script on the routed layout at the slow corner
-     - still open: the clock report gives 4.225 ns with 0.911 ns skew at the slow corner on the clean route (r14, r16), over both caps, and 2.363 ns with 0.539 ns at the typical corner; the first routed layout gave 4.221 ns and 0.980 ns (r10_final)
+     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report gives 3.581 ns with 0.716 ns skew at the slow corner on the r18 route, over both caps, and 1.996 ns with 0.414 ns at the typical corner (r14: 4.225 ns and 0.911 ns); five other tree designs measured at the clock tree stage did no better (specification, core_clk tree)
    * - R11
      - Port 1's read data leave the top edge of a receive buffer, north or south, not toward the engine, and the 0.028 pF that the macro can drive allows about 120 um of wire.
      - minor
      - Port 1 capture registers sit in gaps of at least 150 um above and below the receive buffers, within 100 um of the pins.
      - floorplan check script and the electrical check of the sign-off
-     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um), electrical check not yet run on a routed layout
+     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um); on the r18 route the sign-off's capacitance check names no receive-buffer pin among the worst it reports, and one column SRAM output, u_col1's dout1[1], at 37.9 fF against 27.6 fF at tt (r19)
    * - R12
      - After a core reset the slot counter was reloaded from the next estimate header. If that estimate belonged to a slot already lost in the reset, the counter locked one slot behind, and every later slot was detected with the wrong estimate.
      - serious

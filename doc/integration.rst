@@ -10,23 +10,23 @@ the north edge. The port and register behaviour is given in the interface
 specification, and these notes cover what you need to place, clock, reset,
 supply and test the block in the chip.
 
-The block is not signed off. The second whole sign-off run on the layout of
-run r14 (r17) ended ``SIGNOFF OPEN``, and these items are open, each with its
-figure from the first run (r16):
+The block is not signed off. The whole sign-off run r21 on the layout of run
+r18 ended ``SIGNOFF OPEN``, and these items are open:
 
-* Setup at the slow corner in functional mode (-0.904 ns, 72 endpoints, r16).
-* Hold in shift mode at the slow corner (-1.896 ns into the synchronizers),
-  output hold in shift mode (-1.059 ns on hrdata) and removal in shift mode
-  (-0.469 ns at the core reset synchronizer), all because the hclk and rx_clk
-  trees arrive about 2 ns before the core_clk tree (r16).
-* The core_clk tree, with 4.225 ns insertion and 0.911 ns skew at the slow
-  corner against 3.0 ns and 0.6 ns, and 524 ps clock-pin slew at the typical
-  corner against 150 ps (r16).
-* The spread of the port registers' clock arrival in shift mode, 2.151 ns from
-  the mean against 1.5 ns (r16).
-* 4,378 pins over the 1 ns slew limit and 6 capacitance excesses at the slow
-  corner (r16).
-* 186 nets over the antenna ratio, the worst at 455 against 400 (r16).
+* Setup at the slow corner in functional mode (-1.017 ns, 78 endpoints).
+* Removal in shift mode from hresetn at the AHB reset synchronizer (-0.551 ns
+  at the slow corner), and hold in shift mode into the core request
+  synchronizer (-0.040 ns at the fast corner).
+* The core_clk tree, with 3.583 ns insertion and 0.718 ns skew at the slow
+  corner against 3.0 ns and 0.6 ns.
+* 4,755 pins over the 1 ns slew limit and 8 capacitance excesses at the slow
+  corner.
+* One net over the antenna ratio, at u_sym's addr0[7].
+
+The clock-pin slew and the spread of the port registers' clock arrival, open on
+the r14 layout, pass on the r18 layout. Figures in the sections below that are
+marked r14 or r16 were measured on the earlier layout and are not yet remade on
+the r18 layout.
 
 Every figure below names the run that made it, and the views you receive are
 built from the same final database. Treat every figure as provisional until a
@@ -182,7 +182,7 @@ demapper's and the estimator's link registers see the edge at the block's mean
 core_clk arrival, and balance the fabric's hclk tree to the block's mean hclk
 arrival, because the port budgets count from those means.
 
-.. list-table:: Clock insertion delay and skew, r14 layout (clock report of run r16; mean from the hand-off timing reports)
+.. list-table:: Clock insertion delay and skew, r18 layout (clock report on the final stage of run r21; mean at the port registers from the sign-off run r19)
    :header-rows: 1
 
    * - clock
@@ -190,68 +190,69 @@ arrival, because the port budgets count from those means.
      - earliest sink (ns)
      - latest sink (ns)
      - skew (ns)
-     - mean register arrival (ns)
+     - mean port-register arrival (ns)
    * - core_clk
      - ss_100C_1v60
-     - 3.314
-     - 4.225 (over the 3.0 cap)
-     - 0.911 (over the 0.6 cap)
-     - 3.456
+     - 2.865
+     - 3.583 (over the 3.0 cap)
+     - 0.718 (over the 0.6 cap)
+     - 2.990
    * - core_clk
      - tt_025C_1v80
-     - 1.824
-     - 2.363
-     - 0.539
-     - not reported
+     - 1.582
+     - 1.997
+     - 0.415
+     - 1.662
    * - core_clk
      - ff_n40C_1v95
-     - 1.182
-     - 1.536
-     - 0.354
-     - 1.232
+     - 1.041
+     - 1.300
+     - 0.260
+     - 1.092
    * - hclk
      - ss_100C_1v60
-     - 1.270
-     - 1.334
+     - 2.878
+     - 2.942
      - 0.064
-     - 1.254
+     - 2.785
    * - hclk
      - tt_025C_1v80
-     - 0.715
-     - 0.755
+     - 1.608
+     - 1.648
      - 0.040
-     - not reported
+     - 1.559
    * - hclk
      - ff_n40C_1v95
-     - 0.475
-     - 0.505
+     - 1.068
+     - 1.098
      - 0.030
-     - 0.473
+     - 1.039
    * - rx_clk
      - ss_100C_1v60
-     - 1.765
-     - 1.866
-     - 0.101
-     - 1.728
+     - 2.637
+     - 2.785
+     - 0.147
+     - 2.605
    * - rx_clk
      - tt_025C_1v80
-     - 0.966
-     - 1.030
-     - 0.063
-     - not reported
+     - 1.438
+     - 1.529
+     - 0.091
+     - 1.426
    * - rx_clk
      - ff_n40C_1v95
-     - 0.640
-     - 0.687
-     - 0.046
-     - 0.630
+     - 0.952
+     - 1.016
+     - 0.065
+     - 0.946
 
 Insertion is the late rising arrival from the clock pin at every sink, SRAM
 clock pins included, with the 5% derate. The core_clk tree runs from the east
-pin to the root gate at the centre and then over all engine sinks. In r14 it
-misses its insertion and skew caps at the slow corner. The hand-off timing
-reports run at the slow and fast corners only, so the mean arrival at the
-typical corner is not reported.
+pin to the root gate at the centre and then over all engine sinks, and delay
+cells bring the hclk and rx_clk trees and the ungated core_clk branch to the
+gated tree's mean, so that one test clock on all three pins in shift mode sees
+the domains within 0.5 ns of each other. The core_clk tree misses its
+insertion and skew caps at the slow corner.
 
 
 Resets

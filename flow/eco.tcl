@@ -159,10 +159,10 @@ if {$mode eq "func"} {
     set cap [expr {$clock eq "hclk" ? 3.3 : 1e9}]
     while {$added < 12} {
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      set buffer [odb::dbInst_create $block $master ${clock}_delay_[expr {$added + 1}]]
+      set buffer [odb::dbInst_create $block $master ${clock}_eco_delay_[expr {$added + 1}]]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${clock}_delayed_[expr {$added + 1}]]
+      set output [odb::dbNet_create $block ${clock}_eco_delayed_[expr {$added + 1}]]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output

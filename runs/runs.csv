@@ -18,3 +18,8 @@ r14_route,detailed route,-0.355,-6.9,0.047,249,0,2894672,,repair on global-route
 r15_eco,eco,-0.902,-17.5,0.064,,,,,extracted r14 route; repairs and hclk/rx_clk delay buffers done in memory; router stopped on its own wires (DRT-1010) and the run was stopped in its tenth attempt; not in the final chain
 r16_signoff,sign-off,-0.904,-18.0,-1.896,,0,742206,93133,whole sign-off on the final stage of r14; DRC LVS IR gatesim equiv pass; open slack electrical antenna clocks; core_clk 4.225 ns insertion and 0.911 ns skew at ss
 r17_signoff,sign-off,-0.904,-18.0,-1.896,,0,742206,93133,second whole run on the r16 files with the trimmed pending list and the record: SIGNOFF OPEN (26 passed; open antenna slack clocks electrical)
+r18_cts,clock tree,0.001,0.0,0.102,,,2881915,,splits of 4 4 8 with one clkbuf_16 per part and leaves of 14; delay cells balance ungated hclk and rx_clk to the gated mean; core_clk 2.61 to 3.22 ns at placement estimates; five other designs measured first
+r18_route,detailed route,-0.623,-14.1,0.027,215,0,2908111,,13 passes to 0 violations in 43 min then four antenna rounds in the session (166 18 5 1 nets) in 1 h 56 min leaving 2 met1 shorts; a fresh session routing the two nets again cleared them (0 violations and 1 antenna net); core_clk 2.865 to 3.581 ns at ss
+r19_signoff,sign-off,-1.044,,-0.551,,0,755645,93133,whole sign-off on the r18 route before its antenna rounds: SIGNOFF FAIL only for a pending row with nothing under it (clocks now pass: 117 ps clock-pin slew at tt and port registers 0.454 ns from their mean); open antenna (166) slack electrical
+r20_eco,eco,-0.902,-17.5,0.064,,,,,on the r14 route: extraction rewrites every wire and the router misreads 450 nets as slanted (DRT-1010); wires copied and restored around extraction; the router then stopped on a pin without an access point (DRT-1231); not in the chain
+r21_signoff,sign-off,-1.017,-29.6,-0.551,,0,,93133,whole sign-off on the r18 route after its antenna rounds and the two shorted nets routed again (0 router violations); open antenna (1 net) slack electrical; clocks pass; core_clk 2.865 to 3.583 ns at ss; scan shift and clock stop on the netlist pass
