@@ -369,8 +369,9 @@ than 30 stops of any clock. Note that the 4-cycle limit applies to the root
 gate only. Stops of the three input clocks are judged by the pulse check and
 the bit-exact output.
 
-The figures below come from the frozen RTL of the r14 layout and from the r14
-final netlist, with seed 1 on 2 threads.
+The figures below come from the frozen RTL and from the r14 final netlist,
+with seed 1 on 2 threads. The check on the r18 final netlist (run r21) gives
+the same 45 restarts at 2 cycles and passes.
 
 .. list-table::
    :header-rows: 1
