@@ -131,20 +131,32 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 	@echo "clock report failed on the misplaced SRAM clock pin, as it must"
 
 # Scripted ECO on the routed database
-# Each round extracts the routed layout and routes the touched nets again. The functional round repairs
-# slew, setup and hold, and brings the hclk and rx_clk trees up to the core_clk tree, and the shift
-# round repairs the hold misses of shift mode on top of it. Neither is yet in the chain to the final
-# stage: the router cannot read back some of its own wires (DRT-1010), and the functional round had not
-# finished after ten attempts (runs/r15_eco.rst).
+# Each round reads the parasitics extracted beside it and routes the touched nets again. The functional
+# round repairs slew, setup and hold, and the shift round repairs the hold misses of shift mode on top of
+# it. Neither is yet in the chain to the final stage: with extraction in the ECO's own session the router
+# misread the rewritten wires, and a complete round has not yet run (runs r15 and r20).
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco-shift: $(FLOW_OUT)/5_4_eco_shift.odb
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
+# Parasitics of each routed database for the ECO, extracted in a session that writes no database
+ECO_SPEFS = $(foreach c,ss_100C_1v60 ff_n40C_1v95,$(FLOW_OUT)/$(1)_$(c).spef)
+
+$(call ECO_SPEFS,5_route) &: $(FLOW_OUT)/5_route.odb flow/extract.tcl
+	@echo "== extraction of the route"
+	EXTRACT_SOURCE=5_route $(BACKEND_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_OUT)/5_route_extract.log
+	$(foreach f,$(call ECO_SPEFS,5_route),test -f $(f);)
+
+$(call ECO_SPEFS,5_3_eco) &: $(FLOW_OUT)/5_3_eco.odb flow/extract.tcl
+	@echo "== extraction of the ECO"
+	EXTRACT_SOURCE=5_3_eco $(BACKEND_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco_extract.log
+	$(foreach f,$(call ECO_SPEFS,5_3_eco),test -f $(f);)
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb $(call ECO_SPEFS,5_route) flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
 	@echo "== ECO on the routed database, func mode"
 	ECO_MODE=func ECO_SOURCE=5_route ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
 	test -f $@
 
-$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/parasitics.tcl constraints/shift.sdc
+$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_3_eco) flow/eco.tcl flow/parasitics.tcl constraints/shift.sdc
 	@echo "== ECO on the routed database, shift mode"
 	ECO_MODE=shift ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift.log
 	test -f $@

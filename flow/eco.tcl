@@ -10,23 +10,9 @@ source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# Keep a copy of every routed wire
-# Extraction rewrites each wire into long ordered paths and drops the router's patch rectangles, and
-# the router cannot read that form back. Each net's copy is held as its global wire until the
-# extraction is done.
+# Read the parasitics extracted in a session of their own
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    [odb::dbWire_create $net 1] append [$net getWire]
-  }
-}
-
-# Extract the routed layout at both corners
-# The slow corner takes the kit's maximum rules and the fast corner its minimum rules, as in the final stage.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rule spef_corner} {slow max ss_100C_1v60 fast min ff_n40C_1v95} {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule.calibre
-  write_spef $flow_out/${eco_source}_$spef_corner.spef
+foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
   read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -40,7 +26,7 @@ proc slack_summary {} {
 }
 
 # Find the nets that the router would read back wrongly
-# Extraction reorders each wire into long paths. The router's reader then misses a turn into an
+# Extraction reorders each wire into long paths, and the router's reader then misses a turn into an
 # extended point, which gives a slanted segment (DRT-1010), and takes the layer after every via in
 # a path from the path's first layer, which puts wires on the wrong layer after a second via.
 proc misread_nets {} {
@@ -99,23 +85,10 @@ proc misread_nets {} {
   return [list $slanted [lsort -unique $layered]]
 }
 
-# Put the routed wires back in place of the extracted ones
-lassign [misread_nets] slanted layered
-set report [open $flow_out/reports/${eco_name}_slanted_nets.txt w]
-puts $report [join [lmap net $slanted {$net getName}] \n]
-close $report
-foreach net [$block getNets] {
-  set copy [$net getGlobalWire]
-  if {$copy ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $copy
-    odb::dbWire_destroy $copy
-  }
-}
-puts "extracted wires: [llength $slanted] nets read back with a slanted segment, [llength $layered] with a wrong layer after a via, routed wires restored"
+# Check that the router will read every wire as written
 lassign [misread_nets] slanted layered
 if {[llength $slanted] || [llength $layered]} {
-  error "[llength $slanted] nets still read back slanted and [llength $layered] on a wrong layer"
+  error "[llength $slanted] nets would read back slanted and [llength $layered] on a wrong layer"
 }
 
 puts "before ECO: [slack_summary]"

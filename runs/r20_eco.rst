@@ -53,3 +53,19 @@ point, all on unchanged macros, and not that pin, so the cause is not found. The
 restored wires of untouched nets cover the access points of pins whose nets are routed again. Not
 run: a complete ECO, the shift round, and any slack or antenna figure after the ECO. The stage stays
 out of the chain to the final stage.
+
+A second trial on the r18 route (after the two shorted nets were routed again) extracted the layout in
+a session of its own, which writes only the parasitics, and ran the ECO on the untouched database with
+those parasitics read back (4 threads)::
+
+   before ECO: setup WNS -1.011 ns, TNS -28.9 ns, hold WNS 0.030 ns
+   hclk: 0 delay buffers, register mean 2.876 ns and latest 2.894 ns, core_clk mean 3.136 ns
+   Found 739 slew violations. Resized 644 instances. Inserted 62 buffers in 728 nets.
+   setup repair: final WNS -0.006 ns, 56 instances resized; 10 hold buffers
+   ECO: 2333 nets to route again
+
+The router passed pin access without DRT-1231 and ran its passes (20,869, 7,005 and 6,092
+violations after the first three) until this run stopped with the session. The slack figures after
+repair are estimates: the nets that repair made have no extracted parasitics and were timed by wire
+load. The stage now takes this form (``flow/extract.tcl`` and ``make eco``), still outside the chain
+to the final stage, because no round of it has finished.
