@@ -65,7 +65,16 @@ those parasitics read back (4 threads)::
    ECO: 2333 nets to route again
 
 The router passed pin access without DRT-1231 and ran its passes (20,869, 7,005 and 6,092
-violations after the first three) until this run stopped with the session. The slack figures after
+violations after the first three), and then stopped in post-processing, 70 minutes in::
+
+   Error: checkConnectivity break, net u_engine/u_substitution/_02469_
+   Error: checkConnectivity break, net u_engine/u_substitution/_03007_
+   Error: checkConnectivity break, net u_engine/u_operand_buffer/net1416
+   [ERROR DRT-0206] checkConnectivity error.
+
+The third net is driven by a buffer that the repair inserted. The likely cause is that the stage
+removes the wires of the nets it lists as touched only, so a net on a cell that the legalizer moved
+keeps a wire that no longer reaches its pin; this is not yet confirmed. The slack figures after
 repair are estimates: the nets that repair made have no extracted parasitics and were timed by wire
 load. The stage now takes this form (``flow/extract.tcl`` and ``make eco``), still outside the chain
-to the final stage, because no round of it has finished.
+to the final stage, because no round of it has finished. Next: remove the wires of every net on a moved or resized cell.
