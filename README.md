@@ -62,9 +62,10 @@ and restarts from the one before it. `make gds`, `lef`, `liberty`, `netlist`, `s
 build one hand-off view each. `runs/signoff.csv` holds the main figures that `signoff run --record` wrote in
 r21, against which the record check compares later runs.
 
-The ECO stage (`make eco`, `flow/eco.tcl`) is not in the chain to the final stage yet. It repairs timing on the
-extracted layout, but extraction in its own session rewrites the routed wires, which the router then misreads, and with
-the wires restored the router stopped on a pin without an access point (run r20).
+The ECO stage (`make eco`, `flow/eco.tcl`) is not in the chain to the final stage yet. It repairs timing on
+parasitics that `flow/extract.tcl` writes in a session of its own, because extraction rewrites the routed wires in a
+form that the router misreads. Its trial on the r18 route took the setup estimate to -0.006 ns, and its router then
+stopped in post-processing on three nets with broken connectivity (run r20).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the testbench and its runs are in [doc/verification.rst](doc/verification.rst),
