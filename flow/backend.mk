@@ -46,7 +46,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	  -e "s|')</layer-map>|';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')</layer-map>|" \
 	  $< > $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_eco_shift.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
 	@echo "== fill, final database and GDS"
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_final.log
 	test -f $(FLOW_OUT)/6_final.gds
@@ -132,9 +132,9 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 
 # Scripted ECO on the routed database
 # Each round reads the parasitics extracted beside it and routes the touched nets again. The functional
-# round repairs slew, setup and hold, and the shift round repairs the hold misses of shift mode on top of
-# it. Neither is yet in the chain to the final stage: with extraction in the ECO's own session the router
-# misread the rewritten wires, and a complete round has not yet run (runs r15 and r20).
+# round repairs slew, setup and hold, and the shift round repairs the hold and removal misses of shift
+# mode on top of it. The final stage starts from the shift round's database. Extraction runs in a
+# session of its own, since the router misread the wires that extraction had rewritten (run r20).
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco-shift: $(FLOW_OUT)/5_4_eco_shift.odb
 

@@ -94,11 +94,24 @@ if {[llength $slanted] || [llength $layered]} {
 puts "before ECO: [slack_summary]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Record every cell's master and place
+# Record every cell's master and place, and every net's pins
+# Repair swaps the pins of commutative inputs and removes buffers, which changes a net's pins with no
+# cell moved or resized. In run r20 three nets kept wires to their old pins and the router stopped on
+# their broken connectivity (DRT-0206).
 remove_fillers
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 if {$mode eq "func"} {
@@ -190,7 +203,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Destroy the wires of every net on a new, resized or moved cell
+# Destroy the wires of every net on a new, resized or moved cell, and of every net whose pins changed
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -202,12 +215,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set moved [dict size $touched]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets to route again, [expr {[dict size $touched] - $moved}] of them with changed pins\
+  on unchanged cells"
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
 # Route the touched nets, then repair any antenna that the new wires broke
