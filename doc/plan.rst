@@ -813,6 +813,15 @@ capture registers of the port that faces it. A macro's read data can drive
 only 0.028 pF, so every capture register sits within about 100 um of its pins.
 The lanes sit at the centre, where every memory is within about 1.2 mm.
 
+The standard cells gather in a block of about 1.1 x 1.3 mm at the centre, and
+the east part of the core between u_sym and u_band2 holds few of them. This is
+intended. The substitution unit has 64 nets to u_sym and about 1,900 to the
+units at the centre, and the links already sit at the east pins. Placement
+regions that pulled the substitution unit towards u_sym lengthened the global
+route by 19.5% and made its overflow, setup slack and antenna count worse (run
+r23). At global route the centre uses at most 70% of the met3 tracks and 62%
+of met4, and every gcell over capacity lies at an SRAM pin edge.
+
 Macros stay in R0, MX, MY or R180, because a rotated SRAM turns its met4 pins
 against the routing direction.
 

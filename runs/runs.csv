@@ -23,3 +23,4 @@ r18_route,detailed route,-0.623,-14.1,0.027,215,0,2908111,,13 passes to 0 violat
 r19_signoff,sign-off,-1.044,,-0.551,,0,755645,93133,whole sign-off on the r18 route before its antenna rounds: SIGNOFF FAIL only for a pending row with nothing under it (clocks now pass: 117 ps clock-pin slew at tt and port registers 0.454 ns from their mean); open antenna (166) slack electrical
 r20_eco,eco,-0.902,-17.5,0.064,,,,,on the r14 route: extraction rewrites every wire and the router misreads 450 nets as slanted (DRT-1010); wires copied and restored around extraction; the router then stopped on a pin without an access point (DRT-1231); not in the chain
 r21_signoff,sign-off,-1.017,-29.6,-0.551,,0,,93133,whole sign-off on the r18 route after its antenna rounds and the two shorted nets routed again (0 router violations); open antenna (1 net) slack electrical; clocks pass; core_clk 2.865 to 3.583 ns at ss; scan shift and clock stop on the netlist pass
+r23_placement_regions,global route,-0.453,-4.4,0.069,303,,2954544,,inclusive regions pulling u_substitution towards u_sym and the links to the east pins (4 threads); wire length +19.5% and overflow 303 against r18 272; setup after repair -0.453 against -0.109 ns; not adopted
