@@ -233,9 +233,12 @@ puts "ECO: [dict size $touched] nets to route again, [expr {[dict size $touched]
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
 # Route the touched nets, then repair any antenna that the new wires broke
+# On routed wires antenna repair takes one iteration with the routing stage's margin of 10. Five
+# iterations at a margin of 30 put 535 diodes on 36 nets over the ratio in run r24, and the router
+# then worked for over an hour around them.
 detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
 if {[check_antennas]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
 }
 set violations [detailed_route_num_drvs]
