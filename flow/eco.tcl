@@ -223,13 +223,32 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set changed [expr {[dict size $touched] - $moved}]
+
+# Route again the nets of any violation that the source's last router report lists
+# In r18 and r22 the routing stage's own rounds left two met1 shorts, which a router in a fresh
+# session cleared once both nets' wires were removed.
+set drc_prefix [dict get {5_route 5_2_route_drc 5_3_eco 5_3_eco_drc} $eco_source]
+set drc_reports [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+  [glob -nocomplain $flow_out/reports/${drc_prefix}*.rpt]]
+if {[llength $drc_reports]} {
+  set report [open [lindex $drc_reports end]]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  close $report
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "ECO: [llength $names] nets from [file tail [lindex $drc_reports end]]"
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again, [expr {[dict size $touched] - $moved}] of them with changed pins\
-  on unchanged cells"
+puts "ECO: [dict size $touched] nets to route again, $changed of them with changed pins on unchanged cells"
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
 # Route the touched nets, then repair any antenna that the new wires broke
