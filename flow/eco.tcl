@@ -114,6 +114,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Open incremental global routing ahead of every edit
+# It routes only the nets that change after it starts. Opened after the repairs in run r25, it left
+# 27 of the buffered nets without a route, and the router passed over them without a word.
+global_route -start_incremental
+
 if {$mode eq "func"} {
   # Delay the hclk and rx_clk trees to the core_clk tree
   # In shift mode one test clock drives all three clock ports, so the port registers' spread and every
@@ -197,7 +202,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -264,9 +268,17 @@ set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
 global_connect
 
+# Count the nets of two or more pins without a wire
+set unrouted [lmap net [$block getNets] {
+  expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+    ? [$net getName] : [continue]}
+}]
+
 puts "after ECO: [slack_summary], $violations routing violations, $antennas nets with antenna violations"
-if {$violations > 0} {
-  puts "ECO FAIL: detailed routing ends with $violations violations"
+if {$violations > 0 || [llength $unrouted] > 0} {
+  puts "ECO FAIL: detailed routing ends with $violations violations and [llength $unrouted] unrouted nets\
+    ([lrange $unrouted 0 4])"
+  write_db $flow_out/${eco_name}_failed.odb
   exit 1
 }
 write_db $flow_out/$eco_name.odb
