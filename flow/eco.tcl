@@ -119,6 +119,14 @@ foreach net [$block getNets] {
 # 27 of the buffered nets without a route, and the router passed over them without a word.
 global_route -start_incremental
 
+# Repair the antennas of the routed wires ahead of the timing repairs
+# The slew repair below then sees the diodes' load, and one route serves both (run r25).
+set antenna_nets [check_antennas]
+puts "before ECO: $antenna_nets nets over the antenna ratio"
+if {$antenna_nets > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+}
+
 if {$mode eq "func"} {
   # Delay the hclk and rx_clk trees to the core_clk tree
   # In shift mode one test clock drives all three clock ports, so the port registers' spread and every
@@ -181,12 +189,13 @@ if {$mode eq "func"} {
 }
 
 # Repair slew, setup and hold on the extracted parasitics
-# The repairs run outside incremental routing, which would reroute every repaired net at once. In shift
-# mode one test clock drives every domain, so paths into the synchronizers, from the reset pins and to
-# the bus outputs get hold checks against the core_clk tree, which is about 2 ns later than the
-# others. That round repairs hold alone.
+# Slew and capacitance are repaired with a margin of 20% in both rounds, so the shift round also
+# repairs the nets that the functional round's last antenna diodes loaded (5.151 ns at ss in r26). In
+# shift mode one test clock drives every domain, so paths into the synchronizers, from the reset pins
+# and to the bus outputs get hold and removal checks against the core_clk tree, which arrives later
+# than the others.
+repair_design -slew_margin 20 -cap_margin 20
 if {$mode eq "func"} {
-  repair_design
   repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05

@@ -104,24 +104,15 @@ set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 write_db $flow_out/5_2_route.odb
 
-# Repair the antennas left after detailed routing
-# Ratios from the routed wires differ from the global route's, and r14 ended with 186 nets over. Each
-# round adds diodes where the jumpers can't serve and routes them in the same router session.
-set antenna_round 0
+# Antennas left after detailed routing
+# Ratios from the routed wires differ from the global route's (166 nets over in r18). The ECO repairs
+# them together with timing, so that one route serves both: four rounds here took 2 h 59 min in r22,
+# and the ECO's one route 41 min in r25.
 set drc_report $flow_out/reports/5_2_route_drc.rpt
-while {[set antenna_nets [check_antennas]] > 0 && $antenna_round < 4} {
-  incr antenna_round
-  puts "antenna round $antenna_round: $antenna_nets nets over the ratio"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-  check_placement -verbose
-  set drc_report $flow_out/reports/5_2_route_drc_$antenna_round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "antenna round $antenna_round: $violations router violations"
-}
 
-# Route again the nets of any violation that the rounds left
-# In r18 two met1 shorts outlived four rounds, and with both nets' wires removed the router cleared them.
+# Route again the nets of any violation left
+# In r18 and r22 two met1 shorts outlived four antenna rounds and two rounds like these. The ECO, in a
+# session of its own, routes again the nets of any violation still left.
 set clear_round 0
 while {$violations > 0 && $clear_round < 2} {
   incr clear_round

@@ -24,3 +24,7 @@ r19_signoff,sign-off,-1.044,,-0.551,,0,755645,93133,whole sign-off on the r18 ro
 r20_eco,eco,-0.902,-17.5,0.064,,,,,on the r14 route: extraction rewrites every wire and the router misreads 450 nets as slanted (DRT-1010); wires copied and restored around extraction; the router then stopped on a pin without an access point (DRT-1231); not in the chain
 r21_signoff,sign-off,-1.017,-29.6,-0.551,,0,,93133,whole sign-off on the r18 route after its antenna rounds and the two shorted nets routed again (0 router violations); open antenna (1 net) slack electrical; clocks pass; core_clk 2.865 to 3.583 ns at ss; scan shift and clock stop on the netlist pass
 r23_placement_regions,global route,-0.453,-4.4,0.069,303,,2954544,,inclusive regions pulling u_substitution towards u_sym and the links to the east pins (4 threads); wire length +19.5% and overflow 303 against r18 272; setup after repair -0.453 against -0.109 ns; not adopted
+r24_eco,eco,-0.006,,0.050,,332,,,ECO on the r18 route with every net whose pins changed routed again: pin swaps no longer break connectivity and the route reached 0 violations in 1 h 53 min; antenna repair at 5 iterations and margin 30 put 746 diodes on 36 nets and the next route stalled at 332 violations; stopped; slack is the estimate after repair
+r25_eco_antennas,eco,-0.058,-0.1,0.052,,0,,,ECO on r18 detailed route before its antenna rounds: antenna repair (440 diodes) ahead of timing repair and one route for both (0 violations in 41 min); a later antenna repair at 5 iterations put 687 diodes on 43 nets; 9 nets over the ratio left; slack is the estimate after repair
+r26_signoff,sign-off,-2.485,-149.3,-0.556,,,,93133,whole sign-off on the r25 ECO database: 27 nets of repair buffers unrouted (incremental global routing opened after the repairs) and 5.151 ns slew at diodes added after the last slew repair; slew pins over at ss 1004 (r21 4755); capacitance 29; antenna 9 nets; scan shift and clock stop on the netlist pass
+r22_whole_run,whole run,,,,215,2,,,make signoff from a clean clone of 6a327b2: synthesis to clock tree 12 min identical to r12/r18; routing stage 4 h 03 min ended with the same 2 met1 shorts as r18 after its clearing rounds; ECO restarted twice with corrected scripts (6d93066 and f5dcc46); not one piece

@@ -51,21 +51,22 @@ Each run is listed in [runs/runs.csv](runs/runs.csv) with a record beside it. Te
 testbench, coverage and mutant checks, the flow through placement, the early sign-off on the placed database, and the
 floorplan and scan check with its fault case.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, routing
-and the final stage), writes the hand-off views (`make handoff`: GDS, abstract, Liberty at three corners, netlists with
-and without supply pins, SPEF, the boundary SDC of each mode and timing reports), and then runs the whole sign-off, the
-clock report and the own checks (`make check-own`: scan shift, clock stop on the RTL and on the final netlist,
-four-state and Cholesky latency). It has not yet run in one piece with the r18 scripts. Stage by stage, r18 took about
-7 minutes for the clock tree, 9 for global routing and repair, 43 for detailed routing, 1 h 56 min for four antenna
-rounds, 4 for the final stage and 35 for the sign-off on 8 threads. Each stage writes its database under `build/flow`
-and restarts from the one before it. `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc` and `timing-reports`
-build one hand-off view each. `runs/signoff.csv` holds the main figures that `signoff run --record` wrote in
-r21, against which the record check compares later runs.
+`make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, routing,
+the ECO rounds and the final stage), writes the hand-off views (`make handoff`: GDS, abstract, Liberty at three
+corners, netlists with and without supply pins, SPEF, the boundary SDC of each mode and timing reports), and then runs
+the whole sign-off, the clock report and the own checks (`make check-own`: scan shift, clock stop on the RTL and on the
+final netlist, four-state and Cholesky latency). Each stage writes its database under `build/flow` and restarts from
+the one before it. `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc` and `timing-reports` build one hand-off view
+each. `runs/signoff.csv` holds the main figures that `signoff run --record` wrote in r21, against which the record
+check compares later runs.
 
-The ECO stage (`make eco`, `flow/eco.tcl`) is not in the chain to the final stage yet. It repairs timing on
-parasitics that `flow/extract.tcl` writes in a session of its own, because extraction rewrites the routed wires in a
-form that the router misreads. Its trial on the r18 route took the setup estimate to -0.006 ns, and its router then
-stopped in post-processing on three nets with broken connectivity (run r20).
+Between routing and the final stage, `make signoff` extracts the routed layout (`flow/extract.tcl`, in a session of its
+own, because extraction rewrites the routed wires in a form that the router misreads) and runs two ECO rounds on it
+(`flow/eco.tcl`). Each round first repairs the antennas of the routed wires, then slew and capacitance with a margin
+of 20%. The functional round goes on to setup and hold, and the shift round to hold and removal in shift mode. Each
+round routes again every net on a new, resized or moved cell and every net whose pins changed, then repairs any
+antenna that the new wires broke, and fails if a router violation or an unrouted net is left. The routing stage
+leaves the antennas of its detailed route to the functional round, so that one route serves both repairs.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the testbench and its runs are in [doc/verification.rst](doc/verification.rst),
@@ -84,16 +85,21 @@ Closed: the specification, the interface and the review of the plan ([doc/design
 The twelve testbench runs pass on the RTL, bit-exact to the reference model. The layout is routed without a router
 violation and passes DRC, LVS, IR drop, gate-level simulation, equivalence, the crossing, structure and grid checks,
 and the sign-off's clock rules (clock-pin slew and port registers near their mean). The own checks pass on the r18
-final layout except the clock report at the slow corner.
+final layout except the clock report at the slow corner. Placement regions that pulled the substitution unit and
+the links east made global routing longer and more congested (run r23), so the central placement stays.
 
 Open, each with its figure above and a row in [signoff/pending](signoff/pending):
 
-- setup at the slow corner (-1.017 ns) and the slew and capacitance excesses, repaired so far only on global-route
-  parasitics; the ECO stage that would repair them on the extracted layout is not in the chain;
+- setup at the slow corner (-1.017 ns) and the slew and capacitance excesses. The ECO rounds that repair them on the
+  extracted layout are now in the chain. Their first signed-off trial (r25, sign-off r26) cut the slew excesses at
+  the slow corner from 4,755 to 1,004 pins but left 27 repair nets unrouted and put diodes on nets after the last slew
+  repair, which gave -2.485 ns of setup; the first fault is fixed, the second is open (runs r24 to r26);
 - shift-mode removal from hresetn at the AHB reset synchronizer (-0.551 ns) and a hold miss of 0.040 ns into the core
   request synchronizer at the fast corner;
-- one net over the antenna ratio, at an SRAM address pin;
+- one net over the antenna ratio, at an SRAM address pin (nine after the ECO trial r25);
 - the core_clk tree: insertion 3.583 ns and skew 0.718 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
   series from the pin to every sink, each 0.4 to 0.6 ns at the slow corner, and five other tree designs did no better
   (specification, core_clk tree);
-- one whole `make signoff` from a clean checkout.
+- one whole `make signoff` from a clean checkout. Run r22 started one from a clean clone. Its routing stage took
+  4 h 03 min and ended with the same two met1 shorts as r18, and its ECO was restarted twice with corrected scripts,
+  so it is not one piece and had not ended when these figures were committed.
