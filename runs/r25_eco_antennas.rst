@@ -54,9 +54,10 @@ which put 5.151 ns of slew on the nets that carry them.
 
 The ECO now opens incremental routing before any edit and fails when a net of two or more pins has no
 wire; that count on this database gives the same 27 nets. The antenna repair after the ECO's route
-takes one iteration at a margin of 10. Still open: a slew repair after that last antenna repair, and
-the routing stage's antenna rounds, which stay in the chain until a complete ECO with the antenna
-repair ahead of the timing repair has been signed off.
+takes one iteration at a margin of 10. Each ECO round now also repairs the routed wires' antennas
+ahead of its timing repairs, as here, and repairs slew and capacitance with a margin of 20%, so the
+shift round repairs the nets that the functional round's last diodes loaded. The routing stage's
+antenna rounds are left out of the chain in favour of this. Not yet run: a signed-off ECO in that form.
 
 Scan shift on this final database and the clock-stop check on its netlist passed. The shift round on this database ran with the script
 before the global-routing change; its hold repair reached the removal check at the AHB reset
