@@ -18,7 +18,13 @@ The route reached 0 violations in 41 min and left 43 nets over the ratio. The an
 followed still ran five iterations at a margin of 30 (the script was copied before that change) and
 inserted 687 diodes, and the next route took 50 min to 0 violations and left 9 nets over the ratio.
 
-The final stage and the whole sign-off then ran on this database (sign-off r26, 6 jobs).
+The final stage and the whole sign-off then ran on this database (sign-off r26, 6 jobs)::
+
+   SIGNOFF FAIL nagoya_jd (not signed off): 23 passed; failed: routing, lvs, parasitics, record;
+   open: antenna, slack, electrical
+
+DRC, gate-level simulation, equivalence, IR drop and the crossings pass. The record check fails
+because the figures are worse than those recorded in r21.
 
 .. list-table:: Sign-off r26 against r21 (r18 route, no ECO)
    :header-rows: 1
@@ -41,9 +47,9 @@ The final stage and the whole sign-off then ran on this database (sign-off r26, 
    * - antenna
      - 1 net
      - 9 nets
-   * - nets without parasitics
+   * - nets without parasitics, open nets (routing and LVS)
      - none
-     - 27
+     - 27, the same nets in all three
 
 Two faults explain the worse figures. First, the ECO opened incremental global routing only after
 the repairs, and the global router routes only the nets that change after that point, so 27 nets of

@@ -9,7 +9,7 @@ r07_place,placement,0.016,0.000,0.071,,,2847056,93626,three lanes and smaller tr
 r08_cts,clock tree,-0.013,0.000,0.103,,,2854599,97998,own core_clk tree below the root gate at the centre; insertion 3.35 ns and skew 0.58 ns with placement estimates (cap 3.0 ns missed); cells counted without taps
 r09_grt,global route,-7.861,-793.9,0.045,509,,2854599,97998,reserve 0.3/0.2/0.1/0.1 and ten passes; 199 gcells over capacity at SRAM edges and 136 at the lanes; repair on global-route parasitics stalled and was left to the ECO stage
 r09_route,detailed route,,,,509,71295,2854599,97998,stopped after two passes for the deadline (98604 after the first); no antenna or timing repair; 5.40 m of wire and 764114 vias; 32 min on 8 threads
-r10_final,final,,,,509,71295,2854599,97998,fill, GDS and SPEF on the r09 database; core_clk 4.221 ns insertion and 0.980 ns skew at ss (fails), 1.520 and 0.366 at ff
+r10_final,final,,,,509,71295,2854599,97998,"fill, GDS and SPEF on the r09 database; core_clk 4.221 ns insertion and 0.980 ns skew at ss (fails), 1.520 and 0.366 at ff"
 r11_place,placement,-0.086,-0.1,0.070,,,2847285,93626,make ci in a fresh clone at commit 7626945 (bus-side snapshot after hclk reset); within 5% of the core_clk period
 r12_place,placement,-0.034,-0.1,0.075,,,2860708,93087,capture registers at their SRAM pins with drive-4 flops; target density 0.35; met3/met2 wire estimate; Cholesky recurrence one cycle shorter; die 2350.1 x 2556.8 um
 r12_grt_probes,global route,-3.158,-357.2,,233,,,,trials on placements without a clock tree; see r12_placement_for_routing.rst
@@ -26,5 +26,5 @@ r21_signoff,sign-off,-1.017,-29.6,-0.551,,0,,93133,whole sign-off on the r18 rou
 r23_placement_regions,global route,-0.453,-4.4,0.069,303,,2954544,,inclusive regions pulling u_substitution towards u_sym and the links to the east pins (4 threads); wire length +19.5% and overflow 303 against r18 272; setup after repair -0.453 against -0.109 ns; not adopted
 r24_eco,eco,-0.006,,0.050,,332,,,ECO on the r18 route with every net whose pins changed routed again: pin swaps no longer break connectivity and the route reached 0 violations in 1 h 53 min; antenna repair at 5 iterations and margin 30 put 746 diodes on 36 nets and the next route stalled at 332 violations; stopped; slack is the estimate after repair
 r25_eco_antennas,eco,-0.058,-0.1,0.052,,0,,,ECO on r18 detailed route before its antenna rounds: antenna repair (440 diodes) ahead of timing repair and one route for both (0 violations in 41 min); a later antenna repair at 5 iterations put 687 diodes on 43 nets; 9 nets over the ratio left; slack is the estimate after repair
-r26_signoff,sign-off,-2.485,-149.3,-0.556,,,,93133,whole sign-off on the r25 ECO database: 27 nets of repair buffers unrouted (incremental global routing opened after the repairs) and 5.151 ns slew at diodes added after the last slew repair; slew pins over at ss 1004 (r21 4755); capacitance 29; antenna 9 nets; scan shift and clock stop on the netlist pass
+r26_signoff,sign-off,-2.485,-149.3,-0.556,,0,,93133,SIGNOFF FAIL; DRC clean; whole sign-off on the r25 ECO database: 27 nets of repair buffers unrouted (parasitics routing and LVS fail on them) (incremental global routing opened after the repairs) and 5.151 ns slew at diodes added after the last slew repair; slew pins over at ss 1004 (r21 4755); capacitance 29; antenna 9 nets; scan shift and clock stop on the netlist pass
 r22_whole_run,whole run,,,,215,2,,,make signoff from a clean clone of 6a327b2: synthesis to clock tree 12 min identical to r12/r18; routing stage 4 h 03 min ended with the same 2 met1 shorts as r18 after its clearing rounds; ECO restarted twice with corrected scripts (6d93066 and f5dcc46); not one piece
