@@ -28,3 +28,4 @@ r24_eco,eco,-0.006,,0.050,,332,,,ECO on the r18 route with every net whose pins 
 r25_eco_antennas,eco,-0.058,-0.1,0.052,,0,,,ECO on r18 detailed route before its antenna rounds: antenna repair (440 diodes) ahead of timing repair and one route for both (0 violations in 41 min); a later antenna repair at 5 iterations put 687 diodes on 43 nets; 9 nets over the ratio left; slack is the estimate after repair
 r26_signoff,sign-off,-2.485,-149.3,-0.556,,0,,93133,SIGNOFF FAIL; DRC clean; whole sign-off on the r25 ECO database: 27 nets of repair buffers unrouted (parasitics routing and LVS fail on them) (incremental global routing opened after the repairs) and 5.151 ns slew at diodes added after the last slew repair; slew pins over at ss 1004 (r21 4755); capacitance 29; antenna 9 nets; scan shift and clock stop on the netlist pass
 r22_whole_run,whole run,,,,215,2,,,make signoff from a clean clone of 6a327b2: synthesis to clock tree 12 min identical to r12/r18; routing stage 4 h 03 min ended with the same 2 met1 shorts as r18 after its clearing rounds; ECO restarted twice with corrected scripts (6d93066 and f5dcc46); not one piece
+r27_eco,eco,-0.014,0.0,0.052,,0,,,ECO as committed in 6dc718d on r18 detailed route: antenna repair first (440 diodes) and 20% slew margin (3041 resized 314 buffers 9298 nets rerouted); route 42 min to 0; 171 antenna nets then 568 diodes and a second route of 42 min; 19 antenna nets and no unrouted net left
