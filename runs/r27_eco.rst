@@ -51,3 +51,42 @@ The round ended without a router violation or an unrouted net. The slew margin q
 routed again, and with them the nets over the antenna ratio after the route, so the diodes added
 after the last slew repair are about as many as in r25. Those nets are left to the shift round's slew
 repair, which this trial did not run.
+
+The final stage and the whole sign-off then ran on this database (sign-off r28, 8 jobs, DRC not yet
+finished when this was written). Parasitics, routing (no open) and LVS now pass, which confirms the
+fix for r26's unrouted nets, and scan shift on the final database passed. Timing and slew are worse:
+
+.. list-table:: Sign-off r28 against r26 and r21
+   :header-rows: 1
+
+   * - item
+     - r21 (no ECO)
+     - r26 (r25 ECO)
+     - r28 (r27 ECO)
+   * - setup, func, ss
+     - -1.017 ns, 78 endpoints
+     - -2.485 ns, 93 endpoints
+     - -4.98 ns, 207 endpoints
+   * - slew over 1 ns, ss
+     - 4,755 pins, worst 2.605 ns
+     - 1,004 pins, worst 5.151 ns
+     - 1,482 pins, worst 6.801 ns
+   * - capacitance excesses, ss
+     - 8
+     - 29
+     - 167, worst 1,059 fF against 495.3
+   * - antenna
+     - 1 net
+     - 9 nets
+     - 19 nets
+   * - removal and hold, shift
+     - -0.551 and -0.040 ns
+     - -0.556 and -0.039 ns
+     - -0.549 and -0.040 ns
+
+The worst capacitance is on u_engine/u_operand_buffer/_05081_, a net of 11 pins without a diode whose
+pins span 330 um, which at about 0.2 fF/um should carry under 100 fF of wire. The round's own estimate
+after repair was -0.014 ns. The rerouted nets therefore come out of the router or the extraction far
+longer than repair assumed; which of the two is not yet found (next: the net's routed length and
+layers in the database, against its SPEF). The shift round, which would repair slew and removal, did
+not run.

@@ -93,7 +93,9 @@ Open, each with its figure above and a row in [signoff/pending](signoff/pending)
 - setup at the slow corner (-1.017 ns) and the slew and capacitance excesses. The ECO rounds that repair them on the
   extracted layout are now in the chain. Their first signed-off trial (r25, sign-off r26) cut the slew excesses at
   the slow corner from 4,755 to 1,004 pins but left 27 repair nets unrouted and put diodes on nets after the last slew
-  repair, which gave -2.485 ns of setup; the first fault is fixed, the second is open (runs r24 to r26);
+  repair, which gave -2.485 ns of setup. A trial of the present form (r27, sign-off r28) has no open net, but some rerouted
+  nets come out far heavier than repair assumed (1,059 fF on an 11-pin net spanning 330 um), and setup is -4.98 ns;
+  the cause is not yet found, so the ECO rounds in the chain do not yet improve the layout (runs r24 to r28);
 - shift-mode removal from hresetn at the AHB reset synchronizer (-0.551 ns) and a hold miss of 0.040 ns into the core
   request synchronizer at the fast corner;
 - one net over the antenna ratio, at an SRAM address pin (nine after the ECO trial r25);
