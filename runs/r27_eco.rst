@@ -85,8 +85,12 @@ fix for r26's unrouted nets, and scan shift on the final database passed. Timing
      - -0.549 and -0.040 ns
 
 The worst capacitance is on u_engine/u_operand_buffer/_05081_, a net of 11 pins without a diode whose
-pins span 330 um, which at about 0.2 fF/um should carry under 100 fF of wire. The round's own estimate
-after repair was -0.014 ns. The rerouted nets therefore come out of the router or the extraction far
-longer than repair assumed; which of the two is not yet found (next: the net's routed length and
-layers in the database, against its SPEF). The shift round, which would repair slew and removal, did
-not run.
+pins lie within about 130 x 210 um. Its routed wire in the ECO's database has 996 points and 225 vias
+and spans 883 to 1,846 um in x and 742 to 1,538 um in y, so the router took it across a third of the
+die. The round's own estimate after repair was -0.014 ns, because repair timed the new and changed
+nets before they were routed. The ECO's incremental global route ended with congestion (GRT-0115)
+and wrote no congestion report. The likely cause is that the global router in the ECO's fresh session
+has no global routes of the other nets, and its view of the capacity that their detailed wires use is
+not known; not yet checked. Next: report the global route of such a net in the ECO session, and give
+the ECO the routing stage's guides and layer adjustments. The shift round, which would repair slew and
+removal, did not run.
