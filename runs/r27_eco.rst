@@ -89,8 +89,32 @@ pins lie within about 130 x 210 um. Its routed wire in the ECO's database has 99
 and spans 883 to 1,846 um in x and 742 to 1,538 um in y, so the router took it across a third of the
 die. The round's own estimate after repair was -0.014 ns, because repair timed the new and changed
 nets before they were routed. The ECO's incremental global route ended with congestion (GRT-0115)
-and wrote no congestion report. The likely cause is that the global router in the ECO's fresh session
-has no global routes of the other nets, and its view of the capacity that their detailed wires use is
-not known; not yet checked. Next: report the global route of such a net in the ECO session, and give
-the ECO the routing stage's guides and layer adjustments. The shift round, which would repair slew and
+and wrote no congestion report. A fresh session on the same detailed route (r18's, before its antenna rounds), opening
+incremental global routing as the ECO does, reports no demand and these resources:
+
+.. list-table:: Global-route resources (tracks)
+   :header-rows: 1
+
+   * - layer
+     - routing stage (r18)
+     - fresh session on the detailed route
+   * - met1
+     - 792,397
+     - 461,605
+   * - met2
+     - 799,487
+     - 456,565
+   * - met3
+     - 683,968
+     - 524,787
+   * - met4
+     - 434,683
+     - 337,399
+
+So the global router takes the detailed wires of the nets that are kept as blockages, and the nets
+routed again must find room in what is left, which at gcell granularity is less than the free tracks.
+With 9,298 nets routed again the round ended congested, and some nets went far round. Next: route
+again fewer nets (no slew margin, as in r25), compare the guides of the rerouted nets with their pin
+boxes in the ECO session, and fail the round when a rerouted net's wire is much longer than its pins'
+box. The shift round, which would repair slew and
 removal, did not run.
