@@ -189,12 +189,13 @@ if {$mode eq "func"} {
 }
 
 # Repair slew, setup and hold on the extracted parasitics
-# Slew and capacitance are repaired with a margin of 20% in both rounds, so the shift round also
-# repairs the nets that the functional round's last antenna diodes loaded (5.151 ns at ss in r26). In
-# shift mode one test clock drives every domain, so paths into the synchronizers, from the reset pins
-# and to the bus outputs get hold and removal checks against the core_clk tree, which arrives later
-# than the others.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and capacitance are repaired in both rounds, so the shift round also repairs the nets that the
+# functional round's last antenna diodes loaded (5.151 ns at ss in r26). A margin of 20% quadrupled the
+# nets routed again in r27, and the global router, which counts the kept wires as blockages, sent some
+# of them far round. In shift mode one test clock drives every domain, so paths into the
+# synchronizers, from the reset pins and to the bus outputs get hold and removal checks against the
+# core_clk tree, which arrives later than the others.
+repair_design
 if {$mode eq "func"} {
   repair_timing -setup -repair_tns 100
 }

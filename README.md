@@ -62,8 +62,7 @@ check compares later runs.
 
 Between routing and the final stage, `make signoff` extracts the routed layout (`flow/extract.tcl`, in a session of its
 own, because extraction rewrites the routed wires in a form that the router misreads) and runs two ECO rounds on it
-(`flow/eco.tcl`). Each round first repairs the antennas of the routed wires, then slew and capacitance with a margin
-of 20%. The functional round goes on to setup and hold, and the shift round to hold and removal in shift mode. Each
+(`flow/eco.tcl`). Each round first repairs the antennas of the routed wires, then slew and capacitance. The functional round goes on to setup and hold, and the shift round to hold and removal in shift mode. Each
 round routes again every net on a new, resized or moved cell and every net whose pins changed, then repairs any
 antenna that the new wires broke, and fails if a router violation or an unrouted net is left. The routing stage
 leaves the antennas of its detailed route to the functional round, so that one route serves both repairs.
