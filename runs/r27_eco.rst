@@ -52,8 +52,11 @@ routed again, and with them the nets over the antenna ratio after the route, so 
 after the last slew repair are about as many as in r25. Those nets are left to the shift round's slew
 repair, which this trial did not run.
 
-The final stage and the whole sign-off then ran on this database (sign-off r28, 8 jobs, DRC not yet
-finished when this was written). Parasitics, routing (no open) and LVS now pass, which confirms the
+The final stage and the whole sign-off then ran on this database (sign-off r28, 8 jobs)::
+
+   SIGNOFF FAIL nagoya_jd (not signed off): 26 passed; failed: record; open: antenna, slack, electrical
+
+DRC, parasitics, routing (no open) and LVS now pass, which confirms the
 fix for r26's unrouted nets, and scan shift on the final database passed. Timing and slew are worse:
 
 .. list-table:: Sign-off r28 against r26 and r21

@@ -29,4 +29,4 @@ r25_eco_antennas,eco,-0.058,-0.1,0.052,,0,,,ECO on r18 detailed route before its
 r26_signoff,sign-off,-2.485,-149.3,-0.556,,0,,93133,SIGNOFF FAIL; DRC clean; whole sign-off on the r25 ECO database: 27 nets of repair buffers unrouted (parasitics routing and LVS fail on them) (incremental global routing opened after the repairs) and 5.151 ns slew at diodes added after the last slew repair; slew pins over at ss 1004 (r21 4755); capacitance 29; antenna 9 nets; scan shift and clock stop on the netlist pass
 r22_whole_run,whole run,,,,215,2,,,make signoff from a clean clone of 6a327b2: synthesis to clock tree 12 min identical to r12/r18; routing stage 4 h 03 min ended with the same 2 met1 shorts as r18 after its clearing rounds; ECO restarted twice with corrected scripts (6d93066 and f5dcc46); not one piece
 r27_eco,eco,-0.014,0.0,0.052,,0,,,ECO as committed in 6dc718d on r18 detailed route: antenna repair first (440 diodes) and 20% slew margin (3041 resized 314 buffers 9298 nets rerouted); route 42 min to 0; 171 antenna nets then 568 diodes and a second route of 42 min; 19 antenna nets and no unrouted net left
-r28_signoff,sign-off,-4.98,-410.7,-0.549,,,,93133,whole sign-off on the r27 ECO database (DRC unfinished at record): parasitics routing and LVS pass (no open); slew 1482 pins worst 6.801 ns; capacitance 167 worst 1059 fF on an 11-pin net spanning 330 um; antenna 19 nets; cause of the long nets not found
+r28_signoff,sign-off,-4.98,-410.7,-0.549,,0,,93133,SIGNOFF FAIL (record) with DRC clean; whole sign-off on the r27 ECO database: parasitics routing and LVS pass (no open); slew 1482 pins worst 6.801 ns; capacitance 167 worst 1059 fF on an 11-pin net spanning 330 um; antenna 19 nets; cause of the long nets not found
