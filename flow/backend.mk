@@ -151,12 +151,12 @@ $(call ECO_SPEFS,5_3_eco) &: $(FLOW_OUT)/5_3_eco.odb flow/extract.tcl
 	EXTRACT_SOURCE=5_3_eco $(BACKEND_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco_extract.log
 	$(foreach f,$(call ECO_SPEFS,5_3_eco),test -f $(f);)
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb $(call ECO_SPEFS,5_route) flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_route.odb $(call ECO_SPEFS,5_route) flow/eco.tcl flow/wire_reach.tcl flow/parasitics.tcl constraints/func.sdc
 	@echo "== ECO on the routed database, func mode"
 	ECO_MODE=func ECO_SOURCE=5_route ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
 	test -f $@
 
-$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_3_eco) flow/eco.tcl flow/parasitics.tcl constraints/shift.sdc
+$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_3_eco) flow/eco.tcl flow/wire_reach.tcl flow/parasitics.tcl constraints/shift.sdc
 	@echo "== ECO on the routed database, shift mode"
 	ECO_MODE=shift ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift.log
 	test -f $@

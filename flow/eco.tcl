@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/libraries.tcl
+source flow/wire_reach.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set mode $::env(ECO_MODE)
 set eco_source $::env(ECO_SOURCE)
@@ -91,6 +92,7 @@ if {[llength $slanted] || [llength $layered]} {
   error "[llength $slanted] nets would read back slanted and [llength $layered] on a wrong layer"
 }
 
+set reach_before [wire_reach]
 puts "before ECO: [slack_summary]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -263,7 +265,14 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets to route again, $changed of them with changed pins on unchanged cells"
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
+# Route the touched nets within the boxes of their pins
+# The global router of a fresh session counts the kept wires as blockages (met1 capacity 461,605
+# against 792,397 in the routing stage), and its congestion iterations then sent nets round them:
+# in r27 23 of the nets it routed went over 400 um beyond their pins, one across 960 x 800 um for
+# pins within 130 x 210 um. Without congestion iterations each net keeps the pattern routes of its own
+# box, chosen by congestion, and the detailed router, which sees the real tracks, resolves the rest.
+global_route -end_incremental -congestion_iterations 0 -allow_congestion \
+  -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
 # Route the touched nets, then repair any antenna that the new wires broke
 # On routed wires antenna repair takes one iteration with the routing stage's margin of 10. Five
@@ -284,10 +293,12 @@ set unrouted [lmap net [$block getNets] {
     ? [$net getName] : [continue]}
 }]
 
+set detours [check_wire_reach $reach_before [wire_reach] "ECO wire reach"]
+
 puts "after ECO: [slack_summary], $violations routing violations, $antennas nets with antenna violations"
-if {$violations > 0 || [llength $unrouted] > 0} {
-  puts "ECO FAIL: detailed routing ends with $violations violations and [llength $unrouted] unrouted nets\
-    ([lrange $unrouted 0 4])"
+if {$violations > 0 || [llength $unrouted] > 0 || $detours > 0} {
+  puts "ECO FAIL: detailed routing ends with $violations violations, [llength $unrouted] unrouted nets\
+    ([lrange $unrouted 0 4]) and $detours detours"
   write_db $flow_out/${eco_name}_failed.odb
   exit 1
 }
