@@ -274,32 +274,15 @@ puts "ECO: [dict size $touched] nets to route again, $changed of them with chang
 global_route -end_incremental -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
-# Route the touched nets, then repair any antenna that the new wires broke
-# On routed wires antenna repair takes one iteration with the routing stage's margin of 10. Five
-# iterations at a margin of 30 put 535 diodes on 36 nets over the ratio in run r24, and the router
-# then worked for over an hour around them.
-detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-  detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
-}
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
-global_connect
-
-# Count the nets of two or more pins without a wire
-set unrouted [lmap net [$block getNets] {
-  expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-    ? [$net getName] : [continue]}
-}]
-
-set detours [check_wire_reach $reach_before [wire_reach] "ECO wire reach"]
-
-puts "after ECO: [slack_summary], $violations routing violations, $antennas nets with antenna violations"
-if {$violations > 0 || [llength $unrouted] > 0 || $detours > 0} {
-  puts "ECO FAIL: detailed routing ends with $violations violations, [llength $unrouted] unrouted nets\
-    ([lrange $unrouted 0 4]) and $detours detours"
-  write_db $flow_out/${eco_name}_failed.odb
-  exit 1
-}
-write_db $flow_out/$eco_name.odb
+# Route the touched nets
+# The antennas that the new wires break are repaired in a session of its own (flow/eco_antenna.tcl).
+# Repaired in this session in r29, with the incremental global route open, the repair put 197 diodes
+# on 50 nets and the router then started from 4,986 violations and stalled at 110 to 121 after 42
+# iterations; in a fresh session on the same route the same repair put the same 197 diodes, and the
+# router started from 1,230 and reached 0 in 16 min (r32).
+puts "after repair, before routing (estimate): [slack_summary]"
+detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
+set out [open $flow_out/${eco_name}_reach.txt w]
+puts $out $reach_before
+close $out
+write_db $flow_out/${eco_name}_route.odb

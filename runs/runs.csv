@@ -30,3 +30,5 @@ r26_signoff,sign-off,-2.485,-149.3,-0.556,,0,,93133,SIGNOFF FAIL; DRC clean; who
 r22_whole_run,whole run,,,,215,2,,,make signoff from a clean clone of 6a327b2: synthesis to clock tree 12 min identical to r12/r18; routing stage 4 h 03 min ended with the same 2 met1 shorts as r18 after its clearing rounds; ECO restarted twice with corrected scripts (6d93066 and f5dcc46); not one piece
 r27_eco,eco,-0.014,0.0,0.052,,0,,,ECO as committed in 6dc718d on r18 detailed route: antenna repair first (440 diodes) and 20% slew margin (3041 resized 314 buffers 9298 nets rerouted); route 42 min to 0; 171 antenna nets then 568 diodes and a second route of 42 min; 19 antenna nets and no unrouted net left
 r28_signoff,sign-off,-4.98,-410.7,-0.549,,0,,93133,SIGNOFF FAIL (record) with DRC clean; whole sign-off on the r27 ECO database: parasitics routing and LVS pass (no open); slew 1482 pins worst 6.801 ns; capacitance 167 worst 1059 fF on an 11-pin net spanning 330 um; antenna 19 nets; cause of the long nets not found
+r29_eco,eco,,,,,110,,,ECO of edb3171 on r18 detailed route (global routes of touched nets without congestion iterations): 2511 nets rerouted; first route 24 min to 0; 50 antenna nets then 197 diodes; second route stalled at 110-121 violations after 42 iterations (2 h 40 min) and was stopped; no database
+r30_whole_run,whole run,,,,272,,,,make signoff from a clean clone of edb3171: synthesis to clock tree 12 min; routing stage 56 min to 0 violations (first clean routing stage); ECO second route followed r29 exactly and was stopped at iteration 27; not complete

@@ -1,0 +1,46 @@
+# Antenna repair after an ECO round's route, in a session of its own
+# Reads the round's routed database, repairs the antennas that its new wires broke, routes the diodes
+# and checks the result: no router violation, no unrouted net and no detour (flow/wire_reach.tcl,
+# against the reach that the round recorded before its edits).
+
+source flow/libraries.tcl
+source flow/wire_reach.tcl
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
+set eco_name $::env(ECO_NAME)
+read_db $flow_out/${eco_name}_route.odb
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set in [open $flow_out/${eco_name}_reach.txt]
+set reach_before [read $in]
+close $in
+
+# On routed wires antenna repair takes one iteration with the routing stage's margin of 10. Five
+# iterations at a margin of 30 put 535 diodes on 36 nets over the ratio in run r24, and the router
+# then worked for over an hour around them.
+set before [check_antennas]
+puts "after the ECO route: $before nets over the antenna ratio"
+if {$before > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+}
+detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
+global_connect
+
+# Count the nets of two or more pins without a wire
+set unrouted [lmap net [$block getNets] {
+  expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+    ? [$net getName] : [continue]}
+}]
+set detours [check_wire_reach $reach_before [wire_reach] "ECO wire reach"]
+
+puts "after ECO: $violations routing violations, $antennas nets with antenna violations"
+if {$violations > 0 || [llength $unrouted] > 0 || $detours > 0} {
+  puts "ECO FAIL: detailed routing ends with $violations violations, [llength $unrouted] unrouted nets\
+    ([lrange $unrouted 0 4]) and $detours detours"
+  write_db $flow_out/${eco_name}_failed.odb
+  exit 1
+}
+write_db $flow_out/$eco_name.odb

@@ -63,8 +63,12 @@ check compares later runs.
 Between routing and the final stage, `make signoff` extracts the routed layout (`flow/extract.tcl`, in a session of its
 own, because extraction rewrites the routed wires in a form that the router misreads) and runs two ECO rounds on it
 (`flow/eco.tcl`). Each round first repairs the antennas of the routed wires, then slew and capacitance. The functional round goes on to setup and hold, and the shift round to hold and removal in shift mode. Each
-round routes again every net on a new, resized or moved cell and every net whose pins changed, then repairs any
-antenna that the new wires broke, and fails if a router violation or an unrouted net is left. The routing stage
+round routes again every net on a new, resized or moved cell and every net whose pins changed, with global routes
+kept inside each net's pin box (no congestion iterations, because the global router of a fresh session counts the
+kept wires as blockages and sent nets far round in r27), then repairs any antenna that the new wires broke. It fails
+if a router violation or an unrouted net is left, or if a net's wire reaches more than 400 um beyond its pins and
+200 um further than before the round (`flow/wire_reach.tcl`; `scripts/check_wire_reach.tcl` compares two databases
+the same way and failed on r27's ECO database with 21 such nets). The routing stage
 leaves the antennas of its detailed route to the functional round, so that one route serves both repairs.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
