@@ -38,7 +38,7 @@ antenna rounds, with r25's extraction). The repairs were those of r25 (no slew m
 
 The first detailed route reached 0 violations in 24 min 52 s (22,411 at the first iteration, r27 took
 42 min from 53,949). Its antenna check then found 50 nets over the ratio, and the repair put 197 diodes
-on them (78 of the diodes moved by legalization). The second detailed route did not converge::
+on them (legalization moved 78 cells). The second detailed route did not converge::
 
    violations by iteration: 4986 2203 1863 1488 1098 1050 986 900 864 761 557 514 498 475 428
    401 395 712 496 463 362 313 308 303 295 717 426 378 351 348 179 160 145 172 133 125 124 121
@@ -46,10 +46,10 @@ on them (78 of the diodes moved by legalization). The second detailed route did 
 
 After 42 iterations and 2 h 40 min it stood at 110 to 121 violations with iterations of 5 to 10 min, so
 the run was stopped at 03:49; r27's second route (568 diodes) had reached 0 in 14 iterations and r25's
-(687 diodes) in 50 min. Diagnosis so far: the first route, with the touched nets held inside their pin
-boxes, packs the centre more tightly than r27's detours did, and the diodes and their connections
-then find no room near the gates they protect. The round wrote no database, so its wire reach and
-its timing were not measured.
+(687 diodes) in 50 min. The round wrote no database, so its timing was not measured. r32 (record
+r32) repeated the round up to the first route and ran the antenna repair and second route from it in
+a fresh session: the same 197 diodes were routed to 0 violations in 16 min. So the stall belongs to
+the repair and route inside the ECO's own session, and the ECO now does them in a session of its own.
 
 The whole run r30 (record r30) reached the same point with identical violation counts at every
 iteration (the detailed router repeats exactly at 6 and 8 threads here) and was stopped with it.

@@ -32,3 +32,6 @@ r27_eco,eco,-0.014,0.0,0.052,,0,,,ECO as committed in 6dc718d on r18 detailed ro
 r28_signoff,sign-off,-4.98,-410.7,-0.549,,0,,93133,SIGNOFF FAIL (record) with DRC clean; whole sign-off on the r27 ECO database: parasitics routing and LVS pass (no open); slew 1482 pins worst 6.801 ns; capacitance 167 worst 1059 fF on an 11-pin net spanning 330 um; antenna 19 nets; cause of the long nets not found
 r29_eco,eco,,,,,110,,,ECO of edb3171 on r18 detailed route (global routes of touched nets without congestion iterations): 2511 nets rerouted; first route 24 min to 0; 50 antenna nets then 197 diodes; second route stalled at 110-121 violations after 42 iterations (2 h 40 min) and was stopped; no database
 r30_whole_run,whole run,,,,272,,,,make signoff from a clean clone of edb3171: synthesis to clock tree 12 min; routing stage 56 min to 0 violations (first clean routing stage); ECO second route followed r29 exactly and was stopped at iteration 27; not complete
+r32_eco_antenna_session,eco,,,,,0,,,edb3171 ECO on r18 detailed route to the first route (20 min at 14 threads; 0 nets over 400 um beyond their pins) then the antenna repair and second route in fresh sessions: 197 diodes routed to 0 in 16 min; 5 antenna nets left; jumper-only repair made no change
+r33_signoff,sign-off,-3.709,-151.4,-0.542,,0,,93133,SIGNOFF FAIL (record) with DRC LVS routing parasitics clean; whole sign-off on r32's functional round; slew 905 pins worst 4.895 ns at diodes; capacitance 45 worst 266.6 fF; antenna 5; repairs timed new and changed nets on wire-load models (EST-0027)
+r36_eco_parasitics,eco,,,,,,,,trial on r18 detailed route: estimate_parasitics -placement before reading the extracted parasitics so that changed nets get estimates; repair_design stopped with EST-0104 inconsistent parasitics state

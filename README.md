@@ -68,7 +68,9 @@ kept inside each net's pin box (no congestion iterations, because the global rou
 kept wires as blockages and sent nets far round in r27), then repairs any antenna that the new wires broke. It fails
 if a router violation or an unrouted net is left, or if a net's wire reaches more than 400 um beyond its pins and
 200 um further than before the round (`flow/wire_reach.tcl`; `scripts/check_wire_reach.tcl` compares two databases
-the same way and failed on r27's ECO database with 21 such nets). The routing stage
+the same way and failed on r27's ECO database with 21 such nets). The antenna repair after the route, its router
+pass and these checks run in a session of their own (`flow/eco_antenna.tcl`): inside the editing session the
+router stalled on the repair's diodes (r29), from a fresh session it routed the same diodes in 16 min (r32). The routing stage
 leaves the antennas of its detailed route to the functional round, so that one route serves both repairs.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -94,17 +96,19 @@ the links east made global routing longer and more congested (run r23), so the c
 Open, each with its figure above and a row in [signoff/pending](signoff/pending):
 
 - setup at the slow corner (-1.017 ns) and the slew and capacitance excesses. The ECO rounds that repair them on the
-  extracted layout are now in the chain. Their first signed-off trial (r25, sign-off r26) cut the slew excesses at
-  the slow corner from 4,755 to 1,004 pins but left 27 repair nets unrouted and put diodes on nets after the last slew
-  repair, which gave -2.485 ns of setup. A trial of the present form (r27, sign-off r28) has no open net, but some rerouted
-  nets come out far heavier than repair assumed (1,059 fF on an 11-pin net spanning 330 um), and setup is -4.98 ns;
-  the cause is not yet found, so the ECO rounds in the chain do not yet improve the layout (runs r24 to r28);
+  extracted layout are in the chain but do not yet improve the layout. Their rerouted nets now stay near their pins
+  (none over 400 um beyond them, against 21 in r27) and their antenna repair routes in 16 min from a session of its
+  own (r32), but sign-off r33 on the functional round still gives -3.709 ns of setup (905 slew pins, 45 capacitance
+  excesses), because each round times the nets it creates or changes on wire-load models (EST-0027) and so picks cells
+  for wires it does not see (runs r24 to r33);
 - shift-mode removal from hresetn at the AHB reset synchronizer (-0.551 ns) and a hold miss of 0.040 ns into the core
   request synchronizer at the fast corner;
-- one net over the antenna ratio, at an SRAM address pin (nine after the ECO trial r25);
+- one net over the antenna ratio, at an SRAM address pin (five after the ECO's functional round in r33, at SRAM data
+  and write-enable pins);
 - the core_clk tree: insertion 3.583 ns and skew 0.718 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
   series from the pin to every sink, each 0.4 to 0.6 ns at the slow corner, and five other tree designs did no better
   (specification, core_clk tree);
-- one whole `make signoff` from a clean checkout. Run r22 started one from a clean clone. Its routing stage took
-  4 h 03 min and ended with the same two met1 shorts as r18, and its ECO was restarted twice with corrected scripts,
-  so it is not one piece and had not ended when these figures were committed.
+- one whole `make signoff` from a clean checkout. r30 ran one from a clean clone of edb3171: synthesis to clock tree
+  in 12 min and, for the first time, a routing stage that ends at 0 violations (56 min); its ECO then stalled in the
+  antenna reroute exactly as r29 did, and it was stopped. The split antenna stage (r32) fixes that stall; the whole
+  chain has not yet run with it.
