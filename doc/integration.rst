@@ -23,6 +23,10 @@ r18 ended ``SIGNOFF OPEN``, and these items are open:
   corner.
 * One net over the antenna ratio, at u_sym's addr0[7].
 
+The ECO rounds that follow routing in the chain were signed off on their
+functional round in run r33 and were worse in setup (-3.709 ns), so the
+figures here stay those of the r18 layout without ECO.
+
 The clock-pin slew and the spread of the port registers' clock arrival, open on
 the r14 layout, pass on the r18 layout. Figures in the sections below that are
 marked r14 or r16 were measured on the earlier layout and are not yet remade on

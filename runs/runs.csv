@@ -35,3 +35,5 @@ r30_whole_run,whole run,,,,272,,,,make signoff from a clean clone of edb3171: sy
 r32_eco_antenna_session,eco,,,,,0,,,edb3171 ECO on r18 detailed route to the first route (20 min at 14 threads; 0 nets over 400 um beyond their pins) then the antenna repair and second route in fresh sessions: 197 diodes routed to 0 in 16 min; 5 antenna nets left; jumper-only repair made no change
 r33_signoff,sign-off,-3.709,-151.4,-0.542,,0,,93133,SIGNOFF FAIL (record) with DRC LVS routing parasitics clean; whole sign-off on r32's functional round; slew 905 pins worst 4.895 ns at diodes; capacitance 45 worst 266.6 fF; antenna 5; repairs timed new and changed nets on wire-load models (EST-0027)
 r36_eco_parasitics,eco,,,,,,,,trial on r18 detailed route: estimate_parasitics -placement before reading the extracted parasitics so that changed nets get estimates; repair_design stopped with EST-0104 inconsistent parasitics state
+r34_eco_shift,eco,,,0.052,,0,,,shift round with bf24e9f scripts from r32's functional result: 101 resized 19 buffers 14 hold buffers; 393 nets rerouted in 16 min to 0; 56 diodes routed in a session of its own in 3 min; 0 detours; 2 antenna nets
+r35_signoff,sign-off,-3.209,-154.5,0.048,,0,,93133,SIGNOFF FAIL (record) with DRC LVS routing parasitics clean; whole sign-off on r34's shift round: every hold and removal met (worst +0.048 ns shift ff); slew 472 pins worst 5.906 ns; capacitance 12 worst 322.6 fF; antenna 2; scan shift passes

@@ -102,7 +102,8 @@ Open, each with its figure above and a row in [signoff/pending](signoff/pending)
   excesses), because each round times the nets it creates or changes on wire-load models (EST-0027) and so picks cells
   for wires it does not see (runs r24 to r33);
 - shift-mode removal from hresetn at the AHB reset synchronizer (-0.551 ns) and a hold miss of 0.040 ns into the core
-  request synchronizer at the fast corner;
+  request synchronizer at the fast corner. The ECO's shift round meets both at every corner (sign-off r35, worst
+  +0.048 ns), but on a layout whose setup the functional round made worse (-3.209 ns), so the figures above stay r21's;
 - one net over the antenna ratio, at an SRAM address pin (five after the ECO's functional round in r33, at SRAM data
   and write-enable pins);
 - the core_clk tree: insertion 3.583 ns and skew 0.718 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
