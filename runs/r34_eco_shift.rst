@@ -62,4 +62,5 @@ core request synchronizer at every corner, with the hold margin of 0.05 ns, and 
 capacitance excesses that the functional round left. Setup stays worse than without the ECO, for the
 reason given in record r32. DRC, LVS, routing, parasitics, clocks and the other checks pass; the
 record check fails on the changed setup and hold figures against r21's. The scan shift check passed
-on this final database.
+on this final database, and the clock-stop check on its final netlist passed (45 restarts of the
+root gate in one slot, each at 2 cycles).
