@@ -127,7 +127,7 @@ signoff: final handoff
 	status=0; \
 	signoff run signoff/nagoya_jd.toml -j 8 || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) check-own || status=1; \
+	$(MAKE) check-own SCAN_DB=$(FLOW_OUT)/6_final.odb || status=1; \
 	exit $$status
 
 clean:
@@ -162,7 +162,8 @@ check-clock-stop:
 $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
 
 check-clock-stop-netlist: $(FLOW_OUT)/6_final.v
-	DESIGN_FILES=$(FLOW_OUT)/6_final.v PROBES=tests/clock_stop/probes_netlist.svh tests/clock_stop/run.sh
+	DESIGN_FILES=$(FLOW_OUT)/6_final.v PROBES=tests/clock_stop/probes_netlist.svh tests/clock_stop/run.sh \
+	  2>&1 | tee $(FLOW_OUT)/clock_stop.log
 
 # Expect one soft word wrong, where the netlist check must fail on its verdict
 check-clock-stop-netlist-fault: $(FLOW_OUT)/6_final.v
@@ -188,7 +189,7 @@ check-own-faults:
 SCAN_DB ?= $(FLOW_OUT)/3_2_place.odb
 
 check-scan-shift:
-	SCAN_DB=$(SCAN_DB) tests/scan_shift/run.sh
+	SCAN_DB=$(SCAN_DB) tests/scan_shift/run.sh 2>&1 | tee $(FLOW_OUT)/scan_shift.log
 
 # Break one chain in a copy of the netlist, each way, where the check must fail
 check-scan-shift-fault:

@@ -40,113 +40,42 @@ sign-off run passes.
 Connections and pins
 ====================
 
-.. list-table:: Pins by edge (abstract of the r14 layout)
+.. include:: figures/pins.rst
+
+.. list-table:: Connections by edge
    :header-rows: 1
 
    * - edge
-     - layer
-     - pins
-     - ports
      - connect to
    * - west
-     - met3
-     - 20
-     - rx_clk, rx_rst_n, rx_data[15:0], rx_valid, rx_slot
      - the RF transceiver's receive stream and clock, and the receive reset
    * - north
-     - met2
-     - 89
-     - hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready, hrdata[31:0], hreadyout, hresp, irq
      - an AHB-Lite slave port of the fabric and one interrupt input
    * - east
-     - met3
-     - 71
-     - core_clk, est_data[31:0], est_first, est_valid, est_ready, soft_data[31:0], soft_first, soft_valid, soft_ready
      - the modem clock generator's core clock, the estimator's output link and the demapper's input link
    * - south
-     - met2
-     - 19
-     - core_rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
      - the core reset and the chip's test controller
    * - over the core
-     - met5
-     - 2
-     - VDD, VSS
      - the chip power grid
 
 The block routes signals and clocks on met1 to met4 only. Tie test_mode and
 scan_en low if the chip has no test controller.
 
 Every input and output has a budget against its clock, counted from the mean
-arrival of that clock at the block's port registers. The budgets in
-functional mode are below, with the worst slack of each interface from the
-hand-off timing reports on the r14 layout. The limit is the largest delay
-outside the block that the port still meets at the slow corner, so the budget
-plus the setup slack.
+arrival of that clock at the block's port registers. The table below gives the
+budgets in functional mode, with the worst slack of each group of ports from
+the hand-off timing reports. The limit is the largest delay outside the block
+that the port still meets at the slow corner, so the budget plus the setup
+slack. The reset ports have no clock and are held to one period of their own
+clock, as a maximum delay.
 
-.. list-table:: Port budgets in functional mode (hand-off timing reports, r14 layout)
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - budget (ns)
-     - setup slack ss / ff (ns)
-     - hold slack ss / ff (ns)
-     - limit at ss (ns)
-   * - rx_data, rx_valid, rx_slot
-     - rx_clk
-     - 44.0 in
-     - 48.327 / 49.981
-     - 1.144 / 0.347
-     - 92.327
-   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready
-     - hclk
-     - 11.0 in
-     - 1.428 / 6.321
-     - 0.482 / 0.099
-     - 12.428
-   * - hrdata, irq
-     - hclk
-     - 10.0 out
-     - 7.643 / 8.830
-     - 0.940 / 0.273
-     - 17.643
-   * - est_data, est_first, est_valid
-     - core_clk
-     - 6.0 in
-     - 3.519 / 5.825
-     - 0.385 / 0.065
-     - 9.519
-   * - est_ready
-     - core_clk
-     - 5.3 out
-     - 6.237 / 7.184
-     - 1.209 / 0.350
-     - 11.537
-   * - soft_data, soft_first, soft_valid
-     - core_clk
-     - 5.3 out
-     - 5.970 / 7.106
-     - 0.997 / 0.291
-     - 11.270
-   * - soft_ready
-     - core_clk
-     - 6.0 in
-     - 4.027 / 5.983
-     - 0.785 / 0.199
-     - 10.027
-   * - core_rst_n, rx_rst_n, hresetn
-     - none
-     - one period of their own clock (13.333, 97.656 and 20.0 ns)
-     - 12.429, 97.341, 19.685 at ss
-     - not checked, release is synchronized
-     - none
+.. include:: figures/ports_func.rst
 
 Every port is modelled with a buf_2 driver and a 20 fF load. Unused inputs
 (haddr[1:0], hsize, htrans[0], hwdata[31:16]) and constant outputs (hreadyout,
 hresp and the hrdata bits that no register drives) have no timed path. The
 scan ports in functional mode keep 40% of their chain's clock period, which is
-met (scan_in 5.138 ns and scan_out 3.580 ns of setup slack at ss).
+met (scan rows of the table).
 
 
 Clocks and clock roots
@@ -186,72 +115,11 @@ demapper's and the estimator's link registers see the edge at the block's mean
 core_clk arrival, and balance the fabric's hclk tree to the block's mean hclk
 arrival, because the port budgets count from those means.
 
-.. list-table:: Clock insertion delay and skew, r18 layout (clock report on the final stage of run r21; mean at the port registers from the sign-off run r19)
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - earliest sink (ns)
-     - latest sink (ns)
-     - skew (ns)
-     - mean port-register arrival (ns)
-   * - core_clk
-     - ss_100C_1v60
-     - 2.865
-     - 3.583 (over the 3.0 cap)
-     - 0.718 (over the 0.6 cap)
-     - 2.990
-   * - core_clk
-     - tt_025C_1v80
-     - 1.582
-     - 1.997
-     - 0.415
-     - 1.662
-   * - core_clk
-     - ff_n40C_1v95
-     - 1.041
-     - 1.300
-     - 0.260
-     - 1.092
-   * - hclk
-     - ss_100C_1v60
-     - 2.878
-     - 2.942
-     - 0.064
-     - 2.785
-   * - hclk
-     - tt_025C_1v80
-     - 1.608
-     - 1.648
-     - 0.040
-     - 1.559
-   * - hclk
-     - ff_n40C_1v95
-     - 1.068
-     - 1.098
-     - 0.030
-     - 1.039
-   * - rx_clk
-     - ss_100C_1v60
-     - 2.637
-     - 2.785
-     - 0.147
-     - 2.605
-   * - rx_clk
-     - tt_025C_1v80
-     - 1.438
-     - 1.529
-     - 0.091
-     - 1.426
-   * - rx_clk
-     - ff_n40C_1v95
-     - 0.952
-     - 1.016
-     - 0.065
-     - 0.946
+.. include:: figures/clocks.rst
 
 Insertion is the late rising arrival from the clock pin at every sink, SRAM
-clock pins included, with the 5% derate. The core_clk tree runs from the east
+clock pins included, with the 5% derate. The mean register arrival is the one
+that the port budgets count from. The core_clk tree runs from the east
 pin to the root gate at the centre and then over all engine sinks, and delay
 cells bring the hclk and rx_clk trees and the ungated core_clk branch to the
 gated tree's mean, so that one test clock on all three pins in shift mode sees
@@ -314,12 +182,14 @@ est_ready and soft_valid are low during a core reset.
 
 The testbench runs each reset alone in mid-traffic, and all three together at
 their minimum lengths (runs reset_each and reset_all). The hand-off timing
-reports check recovery and removal at every asynchronous reset pin, 7,315 of
-them in the r14 layout. In functional mode every pin meets both at the slow
-and fast corners, with a worst recovery slack of 7.064 ns (ss) and a worst
-removal slack of 0.129 ns (ff, rx_clk). The six flops of the three reset
-synchronizers take their reset straight from the pin, so their release has no
-clock check in functional mode and is resolved by the synchronizer.
+reports check recovery and removal at every asynchronous reset pin, and the
+table below gives the pins and their worst slack in functional mode. In
+functional mode every pin meets both at the slow and fast corners. The flops
+of the three reset synchronizers take their reset straight from the pin, so
+their release has no clock check in functional mode and is resolved by the
+synchronizer.
+
+.. include:: figures/reset_pins.rst
 
 
 Clock stops
@@ -365,30 +235,21 @@ Power
 =====
 
 The block's grid has met1 rails, met4 straps (1.6 um wide, 27.14 um pitch)
-and met5 straps (1.6 um wide, 27.2 um pitch), and each SRAM's ring is joined
-to the met5 straps over it. The supply pins VDD and VSS are the met5 straps
-themselves. They run east to west across the core, from x = 11.04 um to
-x = 2339.1 um, with VDD and VSS alternating 13.6 um apart. met5 belongs to the
-chip grid, so your grid must reach the block on met5. Continue every strap
-across the 11 um margin at the west and east edges to your met5 straps or
-ring, at the positions given in the abstract. The abstract marks every layer,
-met5 included, as blocked over the whole block, so no chip wire can cross it.
+and met5 straps, and each SRAM's ring is joined to the met5 straps over it.
+The supply pins VDD and VSS are the met5 straps themselves. They run east to
+west across the core, with VDD and VSS alternating, as the table below gives
+them. met5 belongs to the chip grid, so your grid must reach the block on
+met5. Continue every strap across the margin between its ends and the west and
+east edges to your met5 straps or ring, at the positions given in the
+abstract. The abstract marks every layer, met5 included, as blocked over the
+whole block, so no chip wire can cross it.
 
-.. list-table:: Power figures (run r16, r14 layout)
-   :header-rows: 1
+.. include:: figures/supply_pins.rst
 
-   * - figure
-     - value
-     - basis
-   * - static IR drop, each rail
-     - 0.62 mV, 0.03% of the supply, against the block's share of 3%
-     - 4 mW assumed per SRAM
-   * - power at the workload run
-     - 101.5 mW
-     - the activity of the testbench's sustained eight-code workload
-   * - of which SRAMs
-     - 51.3 mW
-     - the macros' own typical Liberty figures
+The power is that of the testbench's sustained eight-code workload, and the IR
+analysis loads the grid with the same power.
+
+.. include:: figures/power.rst
 
 The drops of the levels add, so the drop of your grid up to the block's met5
 straps comes on top of the block's own, and the 3% limit is shared between the
@@ -403,35 +264,19 @@ and scan_en to 1 and drive the 20 MHz test clock into core_clk, rx_clk and
 hclk. The root gate is then open through its test enable, and each reset
 comes straight from its pin. In functional mode both test pins must be 0.
 
-.. list-table:: Scan chains (scan shift check of run r16)
-   :header-rows: 1
-
-   * - chains
-     - domain
-     - clock port
-     - flops per chain
-   * - 0 to 5
-     - core
-     - core_clk
-     - 1,156 or 1,157
-   * - 6
-     - bus
-     - hclk
-     - 168
-   * - 7
-     - receive
-     - rx_clk
-     - 169
+.. include:: figures/scan_chains.rst
 
 Chain ``n`` runs from scan_in[n] to scan_out[n]. Synchronizer flops are not on
 the chains. The tester budget is 20 ns on every port in shift, 40% of the
-test period. Setup in shift mode has 19.384 ns of slack at ss, but hold and
-removal are open (hand-off timing reports, r14 layout): hold -1.895 ns at ss
-and -0.747 ns at ff inside the block, output hold -0.999 ns at ss on hrdata
-and irq, and removal -0.527 ns at ss and -0.163 ns at ff at the core reset
-synchronizer. The sign-off gave -1.896 ns, -1.059 ns and -0.469 ns at ss for
-the same checks (r16). Until they are closed, scan shift is not guaranteed
-at either corner.
+test period, and the table below gives the slack of every port in shift
+mode. Setup in shift mode is met, but hold and removal are open (the shift
+rows of the hand-off timing reports in the next section): hold inside the
+block at ss and ff, output hold at ss on hrdata and irq, and removal at ss and
+ff at the core reset synchronizer. The sign-off gave -1.896 ns, -1.059 ns and
+-0.469 ns at ss for the same checks (r16). Until they are closed, scan shift
+is not guaranteed at either corner.
+
+.. include:: figures/ports_shift.rst
 
 
 Timing at the boundary
@@ -439,36 +284,11 @@ Timing at the boundary
 
 The hand-off timing reports time the final database with the extracted
 parasitics of its corner, one session for each mode and corner. Their worst
-figures on the r14 layout are below.
+figures are below. The hold column leaves out the asynchronous reset pins,
+whose removal check has a column of its own, and a failing recovery or removal
+check gives the number of pins that fail it.
 
-.. list-table:: Hand-off timing reports, r14 layout (slack in ns)
-   :header-rows: 1
-
-   * - mode, corner
-     - setup
-     - hold
-     - recovery
-     - removal
-   * - func, ss_100C_1v60
-     - -0.902 (TNS -17.527)
-     - 0.367
-     - 7.064
-     - 0.367
-   * - func, ff_n40C_1v95
-     - 5.698
-     - 0.065
-     - 10.782
-     - 0.129
-   * - shift, ss_100C_1v60
-     - 19.384
-     - -1.895
-     - 22.516
-     - -0.527 (2 pins)
-   * - shift, ff_n40C_1v95
-     - 22.930
-     - -0.747
-     - 26.257
-     - -0.163 (2 pins)
+.. include:: figures/timing_summary.rst
 
 The SRAM macros have a typical Liberty view only. Timing at the slow and fast
 corners therefore uses that view with a 10% derate on the macros, and these
@@ -478,11 +298,12 @@ figures are estimates:
   The worst SRAM read path has 5.53 ns of setup slack at ss in the r14 layout.
 * The Liberty timing models at ss_100C_1v60 and ff_n40C_1v95, wherever an arc
   passes an SRAM.
-* The SRAM share of the power (51.3 mW of 101.5 mW), and so the total.
+* The SRAM share of the power (power table), and so the total.
 
 No port path passes an SRAM, so the port budgets, the recovery and removal
 figures and the hclk figures do not rest on the SRAM view. The 4 mW per SRAM
-in the IR analysis is an assumption of the specification, not a measurement.
+in the IR analysis is an assumption of the specification, not a measurement,
+and the power figures count it on top of the macros' Liberty power.
 
 
 Hand-off views

@@ -18,7 +18,7 @@ HANDOFF = $(FINAL_FILES) $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd
           $(TIMING_REPORTS)
 
 .PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift routed-picture gds lef liberty netlist spef sdc \
-  timing-reports timing-reports-fault
+  timing-reports timing-reports-fault integration-figures
 
 # Clock tree
 cts: $(FLOW_OUT)/4_cts.odb
@@ -113,6 +113,18 @@ $(FLOW_OUT)/views/nagoya_jd_%.lib: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/views/fun
 	@echo "== timing view $*"
 	VIEW_CORNER=$* $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/views/nagoya_jd_$*.log
 	test -f $@
+
+# Figure tables of the integration notes
+# They are read from a finished run: its hand-off views and clock reports in FLOW_OUT, its sign-off folder
+# in SIGNOFF_OUT and the log of its scan shift check. RUN names the run in every caption, and SIGNOFF_RUN
+# names the sign-off run where that was a run of its own.
+SIGNOFF_OUT ?= build/signoff/nagoya_jd
+SCAN_LOG ?= $(FLOW_OUT)/scan_shift.log
+
+integration-figures:
+	@test -n "$(RUN)" || { echo "integration-figures: give the run's name, for example RUN=r37"; exit 1; }
+	python3 scripts/integration_figures.py --flow $(FLOW_OUT) --signoff $(SIGNOFF_OUT) --run $(RUN) \
+	  --scan-log $(SCAN_LOG) $(if $(SIGNOFF_RUN),--signoff-run $(SIGNOFF_RUN)) --out doc/figures
 
 # Insertion delay and skew on the final layout at each corner
 clock-report: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl

@@ -230,7 +230,10 @@ foreach direction {input output} {
     set limit [expr {$setup eq "-" ? "-" : $budget + $setup}]
     lappend rows [format "%-14s %-3s %-22s %7.3f %8s %8s %8s" $port [string range $direction 0 2] $constraint $budget \
       [figure $setup] [figure $hold] [figure $limit]]
-    set bus [regsub {\[[0-9]+\]$} $port ""]
+    # Group bits by bus, constraint and budget
+    # The scan buses mix clocks (scan_in[6] on hclk, scan_in[7] on rx_clk), so one row a bus gave
+    # every bit the first bit's constraint and budget.
+    set bus [list [regsub {\[[0-9]+\]$} $port ""] $constraint $budget]
     if {![dict exists $buses $bus]} {
       dict set buses $bus [list 0 [string range $direction 0 2] $constraint $budget 1e9 1e9]
     }
@@ -256,7 +259,7 @@ dict for {bus figures} $buses {
   set setup [expr {$worst_setup > 1e8 ? "-" : $worst_setup}]
   set hold [expr {$worst_hold > 1e8 ? "-" : $worst_hold}]
   set limit [expr {$setup eq "-" ? "-" : $budget + $setup}]
-  puts $report [format "%-14s %4d %-3s %-22s %7.3f %8s %8s %8s" $bus $bits $short_direction $constraint $budget \
+  puts $report [format "%-14s %4d %-3s %-22s %7.3f %8s %8s %8s" [lindex $bus 0] $bits $short_direction $constraint $budget \
     [figure $setup] [figure $hold] [figure $limit]]
 }
 puts $report "\nevery bit\n"
