@@ -197,6 +197,15 @@ if {$mode eq "func"} {
 # of them far round. In shift mode one test clock drives every domain, so paths into the
 # synchronizers, from the reset pins and to the bus outputs get hold and removal checks against the
 # core_clk tree, which arrives later than the others.
+# Give the nets that the repairs create or change estimates from placement
+# With the extraction alone loaded, the repairs timed every net that they made or changed on wire-load
+# models (EST-0027). The placement estimate follows every edit above and below; the extraction read
+# on top of it serves every net that the repairs leave alone.
+estimate_parasitics -placement
+foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
+}
+puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
 repair_design
 if {$mode eq "func"} {
   repair_timing -setup -repair_tns 100
