@@ -291,6 +291,21 @@ global_route -end_incremental -congestion_iterations 0 -allow_congestion \
 # router started from 1,230 and reached 0 in 16 min (r32).
 puts "after repair, before routing (estimate): [slack_summary]"
 detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
+
+# Route again the nets that the router sent far round
+# In the congested centre the router took four of a round's nets 400 to 650 um beyond their pins
+# (trial r38), one of them a 100 um net. Their wires are removed and routed once more in their
+# guides, with every other net in place.
+set detoured [detour_nets $reach_before [wire_reach]]
+puts "ECO: [llength $detoured] nets far round ([lrange $detoured 0 9])"
+if {[llength $detoured]} {
+  foreach name $detoured {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
+  puts "ECO: [llength [detour_nets $reach_before [wire_reach]]] nets far round after routing them again"
+}
+
 set out [open $flow_out/${eco_name}_reach.txt w]
 puts $out $reach_before
 close $out
