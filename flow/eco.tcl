@@ -197,15 +197,6 @@ if {$mode eq "func"} {
 # of them far round. In shift mode one test clock drives every domain, so paths into the
 # synchronizers, from the reset pins and to the bus outputs get hold and removal checks against the
 # core_clk tree, which arrives later than the others.
-# Give the nets that the repairs create or change estimates from placement
-# With the extraction alone loaded, the repairs timed every net that they made or changed on wire-load
-# models (EST-0027). The placement estimate follows every edit above and below; the extraction read
-# on top of it serves every net that the repairs leave alone.
-estimate_parasitics -placement
-foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
-}
-puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
 repair_design
 if {$mode eq "func"} {
   repair_timing -setup -repair_tns 100
@@ -291,21 +282,6 @@ global_route -end_incremental -congestion_iterations 0 -allow_congestion \
 # router started from 1,230 and reached 0 in 16 min (r32).
 puts "after repair, before routing (estimate): [slack_summary]"
 detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
-
-# Route again the nets that the router sent far round
-# In the congested centre the router took four of a round's nets 400 to 650 um beyond their pins
-# (trial r38), one of them a 100 um net. Their wires are removed and routed once more in their
-# guides, with every other net in place.
-set detoured [detour_nets $reach_before [wire_reach]]
-puts "ECO: [llength $detoured] nets far round ([lrange $detoured 0 9])"
-if {[llength $detoured]} {
-  foreach name $detoured {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
-  puts "ECO: [llength [detour_nets $reach_before [wire_reach]]] nets far round after routing them again"
-}
-
 set out [open $flow_out/${eco_name}_reach.txt w]
 puts $out $reach_before
 close $out

@@ -35,18 +35,6 @@ proc wire_reach {} {
   return $reach
 }
 
-# Return the nets that reach more than 400 um beyond their pins and 200 um further than before
-proc detour_nets {before after} {
-  set names {}
-  foreach {name reach} $after {
-    set old [expr {[dict exists $before $name] ? [dict get $before $name] : 0.0}]
-    if {$reach > 400 && $reach - $old > 200} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
 # Compare the reach after an edit with the reach before it
 # A detour is a net that reaches more than 400 um beyond its pins and 200 um further than it did
 # before (a new net counts from zero). Prints the counts and the worst nets, returns the detours.
