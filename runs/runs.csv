@@ -37,3 +37,7 @@ r33_signoff,sign-off,-3.709,-151.4,-0.542,,0,,93133,SIGNOFF FAIL (record) with D
 r36_eco_parasitics,eco,,,,,,,,trial on r18 detailed route: estimate_parasitics -placement before reading the extracted parasitics so that changed nets get estimates; repair_design stopped with EST-0104 inconsistent parasitics state
 r34_eco_shift,eco,,,0.052,,0,,,shift round with bf24e9f scripts from r32's functional result: 101 resized 19 buffers 14 hold buffers; 393 nets rerouted in 16 min to 0; 56 diodes routed in a session of its own in 3 min; 0 detours; 2 antenna nets
 r35_signoff,sign-off,-3.209,-154.5,0.048,,0,,93133,SIGNOFF FAIL (record) with DRC LVS routing parasitics clean; whole sign-off on r34's shift round: every hold and removal met (worst +0.048 ns shift ff); slew 472 pins worst 5.906 ns; capacitance 12 worst 322.6 fF; antenna 2; scan shift passes
+r38_eco_estimates,eco,-2.339,-169.9,0.052,,0,,,trial on r18 route: placement estimates for new and changed nets then extraction read over them (dd08124); own timing on fresh extraction before the antenna stage against -3.698 TNS -157.7 for r32; slew 696 pins cap 16; 4 nets 400 to 652 um beyond their pins
+r39_eco_detour_session,eco,,,,,,,,trial: detoured nets' wires removed in the antenna stage's fresh session; router stopped with DRT-1231 on an untouched RESET_B pin
+r40_eco_reroute,eco,,,,,,,,trial of 8e3e865 on r18 route; stopped as a duplicate of r37's ECO (same route and scripts)
+r41_eco_antenna,eco,,,,,0,,,antenna stage on r38's route: 0 router violations; 7 antenna nets; 2 detours over 400 um; stage fails its reach check
