@@ -7,7 +7,8 @@ nagoya_jd only through its ports and checks it against the interface
 specification and the test cases that the reference model writes. It holds the
 design once, as ``dut``, with no parameter changed, and it never looks inside
 it. Every run builds from the same sources and is chosen with a plusarg, so
-you can repeat any run by hand with the line that the sign-off command prints.
+you can repeat any run by hand with the command line that the sign-off command
+writes beside the run's log.
 
 Testbench
 =========
@@ -217,48 +218,50 @@ Runs
 Results
 =======
 
-All twelve runs pass on the RTL, built with Verilator 5.046 (``--timing``) by
-the sign-off command and run one at a time. The runs take 17 to 19 s of wall time
-together, and the bench check 26 to 32 s with its build, depending on the load of
-the machine. The workload gives ``FIGURE slot_cycles 43625``, against the
-45,000-cycle limit of the specification. Seeds 2 to 7 of ``test=reset_all`` and
-seeds 2 and 3 of ``test=halt``, ``test=backpressure`` and ``test=tags`` pass as
-well.
+In sign-off r35 all twelve runs pass on the RTL, built with Verilator 5.046
+(``--timing``) by the sign-off command, and they pass again on the synthesized
+netlist and on the r34 final netlist from three random starts and from all
+ones. In r35 the runs took 20.3 s of wall time together, and the bench check
+45 s with its build. Both depend on the load of the machine. The workload gives
+``FIGURE slot_cycles 43625``, against the 45,000-cycle limit of the
+specification. Seeds 2 to 7 of ``test=reset_all`` and seeds 2 and 3 of
+``test=halt``, ``test=backpressure`` and ``test=tags`` passed on the RTL before
+the Cholesky change and have not been run on the present RTL.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - run (r35)
      - simulated time (ms)
      - wall time (s)
      - frames completed
    * - test=workload
      - 3.3
-     - 1.1
+     - 1.3
      - 4
    * - test=codes
      - 5.5
-     - 2.2
+     - 2.5
      - 10
    * - test=backpressure
      - 2.6
-     - 1.0
+     - 1.1
      - 4
    * - test=reset_each
      - 5.2
-     - 1.8
+     - 2.1
      - 7
    * - test=reset_all,seed=1
      - 5.0
-     - 1.9
+     - 2.3
      - 5
    * - test=clock_stop
      - 4.0
-     - 1.3
+     - 1.5
      - 6
    * - test=halt
      - 3.1
-     - 1.1
+     - 1.5
      - 4
    * - test=overrun
      - 3.0
@@ -266,19 +269,19 @@ well.
      - 4
    * - test=tags
      - 7.7
-     - 2.8
+     - 3.1
      - 11
    * - test=link_reset
      - 2.5
-     - 0.9
+     - 1.2
      - 3
    * - test=registers
      - 1.5
-     - 0.6
+     - 0.9
      - 2
    * - test=config
      - 3.4
-     - 1.2
+     - 1.6
      - 6
 
 A copy of ``tests/cases/base`` with one bit of one expected soft word flipped
@@ -294,8 +297,8 @@ test, and four change no output under any input, for the reasons given. The
 sign-off command does not finish the proof of these four on this design, so
 it lists them as survivors.
 
-With these runs the check catches 28 of the 30 mutants over all modules and 18
-of the 20 in control logic, and proves two of each equivalent. Coverage
+In sign-off r35 the check catches 28 of the 30 mutants over all modules and 18
+of the 20 in control logic, and proves two more of each equivalent. Coverage
 reaches 99.5% of lines and 99.3% of branches.
 
 .. list-table::
@@ -369,9 +372,10 @@ than 30 stops of any clock. Note that the 4-cycle limit applies to the root
 gate only. Stops of the three input clocks are judged by the pulse check and
 the bit-exact output.
 
-The figures below come from the frozen RTL and from the r14 final netlist,
-with seed 1 on 2 threads. The check on the r18 final netlist (run r21) gives
-the same 45 restarts at 2 cycles and passes.
+The figures below come from the frozen RTL and from the r34 final netlist,
+the layout of sign-off r35, with seed 1. The netlist was built on 4 threads.
+The check on the r18 final netlist (run r21) gave the same 45 restarts at
+2 cycles and passed.
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +397,11 @@ the same 45 restarts at 2 cycles and passes.
      - 353, bit-exact
    * - build, run
      - 17 s, under 1 s
-     - 474 s, 22 s
+     - 331 s, 20 s
 
 On the RTL, seeds 1 to 20 give 38 to 49 restarts, all at 2 cycles. The check
 fails with the partial frames left out (``FAULT=few_restarts``, 21 restarts, 1
-error, on the RTL and on the netlist), a corrupted soft word (1 error), a
+error, on the RTL and on the r14 netlist), a corrupted soft word (1 error), a
 restart limit of 1 cycle (44 errors, as the run ends after 20) and a
 truncated gate (42 errors), each on the RTL. The netlist runs with zero delay,
 so the check judges function and the gate's behaviour, and timing is left to
