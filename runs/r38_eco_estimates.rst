@@ -89,3 +89,26 @@ The stage fails on the two detours, so r37 was stopped in its antenna stage, and
 the scripts of r32 and r34 (commit f60972e), which passed both rounds on this route. r37 then resumed
 from its routed database. Placement estimates for the changed nets are kept as the next step for the
 ECO, together with a global route for the changed nets that cannot leave their pin boxes.
+
+Where the setup goes
+--------------------
+
+r42 ran the functional round of r38 once more without its setup repair (slew, capacitance and
+hold repair only, 6 threads) and timed the route the same way::
+
+   ECO: 2323 nets to route again, 0 of them with changed pins on unchanged cells
+   after repair, before routing (estimate): setup WNS -0.712 ns, TNS -11.6 ns, hold WNS 0.052 ns
+   own timing after the route: setup WNS -2.493 ns, TNS -101.0 ns, 664 slew pins, 11 capacitance excesses
+
+Without any setup repair the route still loses 1.4 ns against the route before the ECO, so the
+loss comes from routing the touched nets again and not from the setup repair. Comparing each net's
+total capacitance in the slow-corner extraction before the ECO and after its route finds 45 nets
+that gained over 20 fF, 20 over 50 fF and 14 over 100 fF. The worst setup path runs through one of
+them: u_substitution's _01669_, from an o21ai that repair resized (o21ai_1 to o21ai_2) to one load
+87 um away, carried 22.3 fF before the ECO and 187.8 fF after it. u_cholesky's _02471_ went from
+1.2 to 161.7 fF. These nets keep their pins and wander inside a few hundred microns, so the reach
+check beyond the pin box does not see them. The global router of the ECO session counts the kept
+wires as blockages and routes such nets round full cells. Guides taken from each net's own wire
+before the ECO, for nets whose cells only changed size, are the next fix to try, with a check on
+each net's capacitance or length growth. That check has not been written, and the release chain
+(r37) carries the same nets.

@@ -41,3 +41,4 @@ r38_eco_estimates,eco,-2.339,-169.9,0.052,,0,,,trial on r18 route: placement est
 r39_eco_detour_session,eco,,,,,,,,trial: detoured nets' wires removed in the antenna stage's fresh session; router stopped with DRT-1231 on an untouched RESET_B pin
 r40_eco_reroute,eco,,,,,,,,trial of 8e3e865 on r18 route; stopped as a duplicate of r37's ECO (same route and scripts)
 r41_eco_antenna,eco,,,,,0,,,antenna stage on r38's route: 0 router violations; 7 antenna nets; 2 detours over 400 um; stage fails its reach check
+r42_eco_no_setup_repair,eco,-2.493,-101.0,0.052,,,,,trial: r38's functional round without repair_timing -setup; own timing on fresh extraction; 45 nets gained over 20 fF of wire (_01669_ 22.3 to 187.8 fF) although their pins stayed
