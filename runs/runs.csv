@@ -42,3 +42,5 @@ r39_eco_detour_session,eco,,,,,,,,trial: detoured nets' wires removed in the ant
 r40_eco_reroute,eco,,,,,,,,trial of 8e3e865 on r18 route; stopped as a duplicate of r37's ECO (same route and scripts)
 r41_eco_antenna,eco,,,,,0,,,antenna stage on r38's route: 0 router violations; 7 antenna nets; 2 detours over 400 um; stage fails its reach check
 r42_eco_no_setup_repair,eco,-2.493,-101.0,0.052,,,,,trial: r38's functional round without repair_timing -setup; own timing on fresh extraction; 45 nets gained over 20 fF of wire (_01669_ 22.3 to 187.8 fF) although their pins stayed
+r37_whole_run,whole,-3.208,-154.5,0.048,,0,760623,93133,make signoff in a clean clone; 9d9605b to the route then resumed at f60972e for the ECO after the placement-estimate ECO failed its antenna stage on two detours; route 0 violations; ECO rounds repeat r32 and r34; 2 h 59 min without the stopped attempt
+r37_signoff,sign-off,-3.208,-154.5,0.048,,0,760623,93133,SIGNOFF FAIL (record against r21; re-recorded with --only slack --record) with DRC LVS routing parasitics clean; lock not applicable in the clone; slew 459 pins worst 5.905 ns; capacitance 12 worst 322.6 fF; antenna 2; scan shift and clock stop on the final netlist pass; clock report fails core_clk 3.586 ns and 0.720 ns
