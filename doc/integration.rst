@@ -10,27 +10,23 @@ the north edge. The port and register behaviour is given in the interface
 specification, and these notes cover what you need to place, clock, reset,
 supply and test the block in the chip.
 
-The block is not signed off. The whole sign-off run r21 on the layout of run
-r18 ended ``SIGNOFF OPEN``, and these items are open:
+This is release 1.0, and the block is not signed off. The release run r37
+rebuilt the layout with ``make signoff`` from a clean checkout, through both
+ECO rounds, and its sign-off ended ``SIGNOFF FAIL``. These items are open:
 
-* Setup at the slow corner in functional mode (-1.017 ns, 78 endpoints).
-* Removal in shift mode from hresetn at the AHB reset synchronizer (-0.551 ns
-  at the slow corner), and hold in shift mode into the core request
-  synchronizer (-0.040 ns at the fast corner).
-* The core_clk tree, with 3.583 ns insertion and 0.718 ns skew at the slow
+* Setup at the slow corner in functional mode (-3.208 ns, 91 endpoints, from
+  the substitution unit to the lanes' operand registers).
+* The core_clk tree, with 3.586 ns insertion and 0.720 ns skew at the slow
   corner against 3.0 ns and 0.6 ns.
-* 4,755 pins over the 1 ns slew limit and 8 capacitance excesses at the slow
+* 459 pins over the 1 ns slew limit and 12 capacitance excesses at the slow
   corner.
-* One net over the antenna ratio, at u_sym's addr0[7].
+* Two nets over the antenna ratio, at u_band0's web0 and u_sym's addr0[7].
 
-The ECO rounds that follow routing in the chain were signed off on their
-functional round in run r33 and were worse in setup (-3.709 ns), so the
-figures here stay those of the r18 layout without ECO.
-
-The clock-pin slew and the spread of the port registers' clock arrival, open on
-the r14 layout, pass on the r18 layout. Figures in the sections below that are
-marked r14 or r16 were measured on the earlier layout and are not yet remade on
-the r18 layout.
+Every hold and removal check meets in both modes at every corner, and DRC, LVS,
+routing, parasitics, IR drop, gate-level simulation, equivalence, crossings
+and the clock rules pass. The setup miss means that the block must not be run
+at 75 MHz at the slow corner. At the typical and fast corners every setup check
+meets (+4.85 ns and +5.47 ns in the sign-off).
 
 Every figure below names the run that made it, and the views you receive are
 built from the same final database. Treat every figure as provisional until a
@@ -206,8 +202,8 @@ The first full gated pulse follows within 4 core_clk cycles of the restart
 request, and no pulse is ever truncated. The request is the core_clk edge at
 which the wake condition is registered in the core domain, or for a cleared
 halt the edge at which the halt synchronizer's output falls. The clock-stop
-check measured 2 cycles over 22 restarts, with none truncated, on the RTL and
-on the final netlist of the r14 layout (run r16).
+check measured 2 cycles over 45 restarts, with none truncated, on the RTL and
+on the final netlist of the release run r37.
 
 You can also stop any of the three clocks from outside, for any length,
 without losing or duplicating a chip or a symbol, under these rules.
@@ -269,12 +265,9 @@ comes straight from its pin. In functional mode both test pins must be 0.
 Chain ``n`` runs from scan_in[n] to scan_out[n]. Synchronizer flops are not on
 the chains. The tester budget is 20 ns on every port in shift, 40% of the
 test period, and the table below gives the slack of every port in shift
-mode. Setup in shift mode is met, but hold and removal are open (the shift
-rows of the hand-off timing reports in the next section): hold inside the
-block at ss and ff, output hold at ss on hrdata and irq, and removal at ss and
-ff at the core reset synchronizer. The sign-off gave -1.896 ns, -1.059 ns and
--0.469 ns at ss for the same checks (r16). Until they are closed, scan shift
-is not guaranteed at either corner.
+mode. Setup, hold and removal in shift mode meet at both corners (the shift
+rows of the hand-off timing reports in the next section). The scan shift check
+traced and shifted all eight chains on the final database of r37.
 
 .. include:: figures/ports_shift.rst
 
@@ -295,7 +288,9 @@ corners therefore uses that view with a 10% derate on the macros, and these
 figures are estimates:
 
 * The slack of every path that starts or ends at an SRAM pin, at ss and ff.
-  The worst SRAM read path has 5.53 ns of setup slack at ss in the r14 layout.
+  On the final database of r37 with its slow-corner extraction, report_checks
+  from the SRAM instances gives 4.77 ns of setup slack at ss (a u_band0 read
+  into its capture register), and to them 0.64 ns (u_band0's addr0[1]).
 * The Liberty timing models at ss_100C_1v60 and ff_n40C_1v95, wherever an arc
   passes an SRAM.
 * The SRAM share of the power (power table), and so the total.
@@ -361,4 +356,4 @@ that the budgets keep counting from that arrival.
 A timing report fails when a file that it reads is missing or when a section
 comes out empty, for example a reset pin with no check. ``make
 timing-reports-fault`` shows both cases failing. Short excerpts of the reports
-on the r14 layout are kept with the run records.
+of the release run r37 are kept with the run records.
