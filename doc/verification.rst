@@ -221,12 +221,14 @@ Results
 In sign-off r35 all twelve runs pass on the RTL, built with Verilator 5.046
 (``--timing``) by the sign-off command, and they pass again on the synthesized
 netlist and on the r34 final netlist from three random starts and from all
-ones. In r35 the runs took 20.3 s of wall time together, and the bench check
+ones. The sign-off of the release run r37 passes the same bench and
+gate-level checks, on its own final netlist. In r35 the runs took 20.3 s of wall time together, and the bench check
 45 s with its build. Both depend on the load of the machine. The workload gives
 ``FIGURE slot_cycles 43625``, against the 45,000-cycle limit of the
-specification. Seeds 2 to 7 of ``test=reset_all`` and seeds 2 and 3 of
-``test=halt``, ``test=backpressure`` and ``test=tags`` passed on the RTL before
-the Cholesky change and have not been run on the present RTL.
+specification. Seeds 2 to 7 of ``test=reset_all`` and
+seeds 2 and 3 of ``test=halt``, ``test=backpressure`` and ``test=tags`` pass on
+the present RTL as well, each ending ``BENCH PASS``. They were run with the
+bench that the sign-off of r37 built, by its command line with ``+seed=N``.
 
 .. list-table::
    :header-rows: 1
