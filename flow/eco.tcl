@@ -116,6 +116,23 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep every net's wire length and routing guides from before the edits
+# The routing stage saved the guides that its detailed router updated, so they follow each net's wire.
+# They are taken here, since the antenna repair below removes the wires of the nets it gives diodes,
+# and global routing during the repairs rewrites the guides of the nets it routes again.
+set length_before [dict create]
+set guides_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  dict set length_before $name [wire_length $net]
+  dict set guides_before $name [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+}
+
 # Open incremental global routing ahead of every edit
 # It routes only the nets that change after it starts. Opened after the repairs in run r25, it left
 # 27 of the buffered nets without a route, and the router passed over them without a word.
@@ -274,6 +291,52 @@ puts "ECO: [dict size $touched] nets to route again, $changed of them with chang
 global_route -end_incremental -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
+# Route each touched net whose pins all lie in its old guides in those guides again
+# The global router of this session sees the kept wires as blockages, and even without congestion
+# iterations it sent nets whose pins had not moved far round: in run r37 the functional round routed a
+# three-pin net of 5 x 83 um in guides 317 um wide (34 to 169 fF), and the shift round the worst setup
+# path's fanout-10 net of 39 x 131 um in guides 317 x 248 um (69 to 260 fF). A net's old guides hold
+# the tracks of the wire that was removed, so the detailed router finds them free again. Nets with a
+# pin outside their old guides, and new nets, keep the guides of the global route.
+set restored 0
+set kept {}
+foreach net [dict values $touched] {
+  set name [$net getName]
+  set old [expr {[dict exists $guides_before $name] ? [dict get $guides_before $name] : {}}]
+  set covered [expr {[llength $old] > 0}]
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  foreach box $boxes {
+    if {!$covered} break
+    set inside 0
+    foreach guide $old {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+        set inside 1
+        break
+      }
+    }
+    set covered $inside
+  }
+  if {!$covered} {
+    lappend kept $net
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $old {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    set new [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $to_term
+  }
+  incr restored
+}
+puts "ECO guides: $restored nets routed in their old guides, [llength $kept] in new global routes"
+puts "ECO guide reach: [guide_reach $kept]"
+
 # Route the touched nets
 # The antennas that the new wires break are repaired in a session of its own (flow/eco_antenna.tcl).
 # Repaired in this session in r29, with the incremental global route open, the repair put 197 diodes
@@ -282,6 +345,7 @@ global_route -end_incremental -congestion_iterations 0 -allow_congestion \
 # router started from 1,230 and reached 0 in 16 min (r32).
 puts "after repair, before routing (estimate): [slack_summary]"
 detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
+report_length_growth [dict filter $length_before script {name length} {dict exists $touched $name}] "ECO wire length"
 set out [open $flow_out/${eco_name}_reach.txt w]
 puts $out $reach_before
 close $out

@@ -58,3 +58,80 @@ proc check_wire_reach {before after label} {
   }
   return [llength $detours]
 }
+
+# Length in um of a net's routed wire, vias not counted
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op <= 3} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne {}} {
+        incr total [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set last {}
+    }
+  }
+  return [expr {$total / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Report the nets whose wire grew by over 100 um and to over twice its length before an edit
+# before is a dict of net name to length; nets no longer present are skipped.
+proc report_length_growth {before label} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach {name old} $before {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set new [wire_length $net]
+    if {$new > $old + 100 && $new > 2 * $old} {
+      lappend rows [list $name $old $new]
+    }
+  }
+  set rows [lsort -real -decreasing -index 2 $rows]
+  puts "$label: [llength $rows] of [dict size $before] nets grew by over 100 um to over twice their length"
+  foreach row [lrange $rows 0 9] {
+    puts [format "  %-50s %7.1f um before, %7.1f um after" {*}$row]
+  }
+  return [llength $rows]
+}
+
+# How far the guides of the given nets reach beyond the box of their pins: counts over 50, 100, 200
+# and 400 um
+proc guide_reach {nets} {
+  set counts [dict create 50 0 100 0 200 0 400 0]
+  foreach net $nets {
+    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength $boxes] < 2} continue
+    set x0 [set y0 inf]
+    set x1 [set y1 -inf]
+    foreach box $boxes {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set reach 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set reach [expr {max($reach, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
+    }
+    set reach [expr {$reach / double([[ord::get_db_block] getDefUnits])}]
+    foreach limit {50 100 200 400} {
+      if {$reach > $limit} {
+        dict incr counts $limit
+      }
+    }
+  }
+  join [lmap {limit count} $counts {format "%d over %d um" $count $limit}] ", "
+}
