@@ -122,9 +122,13 @@ foreach net [$block getNets] {
 # and global routing during the repairs rewrites the guides of the nets it routes again.
 set length_before [dict create]
 set guides_before [dict create]
+set net_of_pin [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
+  foreach iterm [$net getITerms] {
+    dict set net_of_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+  }
   dict set length_before $name [wire_length $net]
   dict set guides_before $name [lmap guide [$net getGuides] {
     set box [$guide getBox]
@@ -214,6 +218,17 @@ if {$mode eq "func"} {
 # of them far round. In shift mode one test clock drives every domain, so paths into the
 # synchronizers, from the reset pins and to the bus outputs get hold and removal checks against the
 # core_clk tree, which arrives later than the others.
+# Give the nets that the repairs create or change estimates from placement
+# With the extraction alone loaded, the repairs timed every net that they made or changed on wire-load
+# models (EST-0027), and sized new buffers for no wire: in trial r44 a clkbuf_1 that the slew repair
+# added drove 230 fF at 4.2 ns. The placement estimate follows every edit below; the extraction read
+# on top of it serves every net that the repairs leave alone. Estimating before the edits stopped
+# repair_design with EST-0104 (r36).
+estimate_parasitics -placement
+foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
+}
+puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
 repair_design
 if {$mode eq "func"} {
   repair_timing -setup -repair_tns 100
@@ -291,18 +306,29 @@ puts "ECO: [dict size $touched] nets to route again, $changed of them with chang
 global_route -end_incremental -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $flow_out/reports/${eco_name}_congestion.rpt
 
-# Route each touched net whose pins all lie in its old guides in those guides again
+# Route each touched net whose pins all lie in old guides in those guides again
 # The global router of this session sees the kept wires as blockages, and even without congestion
 # iterations it sent nets whose pins had not moved far round: in run r37 the functional round routed a
 # three-pin net of 5 x 83 um in guides 317 um wide (34 to 169 fF), and the shift round the worst setup
-# path's fanout-10 net of 39 x 131 um in guides 317 x 248 um (69 to 260 fF). A net's old guides hold
-# the tracks of the wire that was removed, so the detailed router finds them free again. Nets with a
-# pin outside their old guides, and new nets, keep the guides of the global route.
+# path's fanout-10 net of 39 x 131 um in guides 317 x 248 um (69 to 260 fF). A net's old guides are
+# its own from before the edits, or those of the one net that its pins were on then, which gives a
+# buffer's new net the guides of the net it split. They hold the tracks of the wires that were
+# removed, so the detailed router finds them free again. Nets with a pin outside them keep the guides
+# of the global route.
 set restored 0
 set kept {}
 foreach net [dict values $touched] {
   set name [$net getName]
-  set old [expr {[dict exists $guides_before $name] ? [dict get $guides_before $name] : {}}]
+  set sources [expr {[dict exists $guides_before $name] ? [list $name] : {}}]
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $net_of_pin $key]} {
+      lappend sources [dict get $net_of_pin $key]
+    }
+  }
+  # Guides of two old nets need not touch, so a net whose pins came from several keeps its new ones.
+  set sources [lsort -unique $sources]
+  set old [expr {[llength $sources] == 1 ? [dict get $guides_before [lindex $sources 0]] : {}}]
   set covered [expr {[llength $old] > 0}]
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
   foreach box $boxes {
