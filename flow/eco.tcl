@@ -315,7 +315,60 @@ global_route -end_incremental -congestion_iterations 0 -allow_congestion \
 # buffer's new net the guides of the net it split. They hold the tracks of the wires that were
 # removed, so the detailed router finds them free again. Nets with a pin outside them keep the guides
 # of the global route.
+# A pin that a resized or legalized cell moved off its net's old guides, by at most four gcells, is
+# joined to the nearest old guide by a patch: one gcell wide, across then up, on every routing layer.
+# In trial r46 the nets left on new global routes included the lanes' accumulator outputs, one of which
+# grew from 358 to 1,831 um.
+# The gcell is the side of the smallest square guide from before the edits; the guides start on a grid
+# of that pitch from the origin (those at the die's north and east edges end short of it), and without
+# one the patches are left out.
+set gcell 0
+foreach {name guides} $guides_before {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    if {$x1 - $x0 == $y1 - $y0 && ($gcell == 0 || $x1 - $x0 < $gcell)} {
+      set gcell [expr {$x1 - $x0}]
+    }
+  }
+  if {$gcell > 0 && [incr gcell_nets] > 100} break
+}
+set aligned [expr {$gcell > 0}]
+foreach {name guides} $guides_before {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    if {$aligned && ($x0 % $gcell || $y0 % $gcell)} {
+      set aligned 0
+    }
+  }
+}
+set patch_reach [expr {$aligned ? 4 * $gcell : 0}]
+puts "ECO guides: gcell [expr {$gcell / double([$block getDefUnits])}] um, patches [expr {$aligned ? "up to four gcells" : "left out, guides off the grid"}]"
+set routing_layers [lmap name {li1 met1 met2 met3 met4} {[[ord::get_db] getTech] findLayer $name}]
+proc guide_patch {box target} {
+  global gcell routing_layers
+  # gcell indices of the pin's centre and of the nearest point of the target guide
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign $target x0 y0 x1 y1
+  set tx [expr {min(max($px, $x0), $x1 - 1)}]
+  set ty [expr {min(max($py, $y0), $y1 - 1)}]
+  set ix [expr {$px / $gcell}]
+  set iy [expr {$py / $gcell}]
+  set jx [expr {$tx / $gcell}]
+  set jy [expr {$ty / $gcell}]
+  set strips [list \
+    [list [expr {min($ix, $jx) * $gcell}] [expr {$iy * $gcell}] [expr {(max($ix, $jx) + 1) * $gcell}] [expr {($iy + 1) * $gcell}]] \
+    [list [expr {$jx * $gcell}] [expr {min($iy, $jy) * $gcell}] [expr {($jx + 1) * $gcell}] [expr {(max($iy, $jy) + 1) * $gcell}]]]
+  set guides {}
+  foreach strip $strips {
+    foreach layer $routing_layers {
+      lappend guides [list $layer $layer {*}$strip 0 0 0]
+    }
+  }
+  return $guides
+}
 set restored 0
+set patched 0
 set kept {}
 foreach net [dict values $touched] {
   set name [$net getName]
@@ -330,27 +383,37 @@ foreach net [dict values $touched] {
   set sources [lsort -unique $sources]
   set old [expr {[llength $sources] == 1 ? [dict get $guides_before [lindex $sources 0]] : {}}]
   set covered [expr {[llength $old] > 0}]
+  set patches {}
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
   foreach box $boxes {
     if {!$covered} break
-    set inside 0
+    set nearest inf
     foreach guide $old {
       lassign $guide layer via_layer x0 y0 x1 y1
-      if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-        set inside 1
-        break
+      set distance [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0) + max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set target [list $x0 $y0 $x1 $y1]
       }
+      if {$distance == 0} break
     }
-    set covered $inside
+    if {$nearest > 0 && $nearest <= $patch_reach} {
+      lappend patches [guide_patch $box $target]
+    } elseif {$nearest > 0} {
+      set covered 0
+    }
   }
   if {!$covered} {
     lappend kept $net
     continue
   }
+  if {[llength $patches]} {
+    incr patched
+  }
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  foreach guide $old {
+  foreach guide [concat $old {*}$patches] {
     lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
     set rect [odb::Rect]
     $rect init $x0 $y0 $x1 $y1
@@ -360,7 +423,8 @@ foreach net [dict values $touched] {
   }
   incr restored
 }
-puts "ECO guides: $restored nets routed in their old guides, [llength $kept] in new global routes"
+puts "ECO guides: $restored nets routed in their old guides ($patched of them with a pin joined to them\
+  by a patch), [llength $kept] in new global routes"
 puts "ECO guide reach: [guide_reach $kept]"
 
 # Route the touched nets

@@ -19,25 +19,30 @@ close $in
 # On routed wires antenna repair takes one iteration with the routing stage's margin of 10. Five
 # iterations at a margin of 30 put 535 diodes on 36 nets over the ratio in run r24, and the router
 # then worked for over an hour around them.
-# Nets still over the ratio after a repair and its route get another round, up to three: in run r37
-# both rounds left nets over the ratio after one (5 and 2 nets, at SRAM input pins whose long met3
-# and met4 wires needed more diode area than the first repair gave).
+# Nets still over the ratio after a repair and its route get more rounds: in run r37 both ECO rounds
+# left nets over the ratio after one (5 and 2 nets, at SRAM input pins whose long met3 and met4 wires
+# needed more diode area than their diodes gave). The repair passes over nets that have diodes
+# (GRT-0243), and removing a diode from under its wire broke the net for the router (DRT-0206, trial
+# r46), so the second round removes the diodes of each net still over the ratio together with the
+# net's wire and routes the net again in its guides, and the third repairs it on that wire.
 set antennas [check_antennas]
 puts "after the ECO route: $antennas nets over the antenna ratio"
-set round 0
 set violations 0
-while {$round == 0 || ($antennas > 0 && $violations == 0 && $round < 3)} {
-  incr round
-  if {$round > 1} {
-    # The repair passes over nets that already have diodes (GRT-0243), so the diodes of each net
-    # still over the ratio are removed first and the repair sizes them anew for the net's present wire.
+foreach round {1 2 3} {
+  if {$round > 1 && ($antennas == 0 || $violations > 0)} break
+  if {$round == 2} {
     set report [open $flow_out/reports/${eco_name}_antennas.rpt]
     set names [lsort -unique [regexp -all -line -inline {^Net: (\S+)} [read $report]]]
     close $report
     set removed 0
+    set cleared 0
     foreach {match name} $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
@@ -46,9 +51,8 @@ while {$round == 0 || ($antennas > 0 && $violations == 0 && $round < 3)} {
         }
       }
     }
-    puts "antenna round $round: $removed diodes removed from the nets still over the ratio"
-  }
-  if {$antennas > 0} {
+    puts "antenna round 2: $removed diodes removed and $cleared nets to route again"
+  } elseif {$antennas > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   }
   detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
