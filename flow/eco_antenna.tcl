@@ -32,11 +32,11 @@ foreach round {1 2 3} {
   if {$round > 1 && ($antennas == 0 || $violations > 0)} break
   if {$round == 2} {
     set report [open $flow_out/reports/${eco_name}_antennas.rpt]
-    set names [lsort -unique [regexp -all -line -inline {^Net: (\S+)} [read $report]]]
+    set names [lsort -unique [lmap {match name} [regexp -all -line -inline {^Net: (\S+)} [read $report]] {set name}]]
     close $report
     set removed 0
     set cleared 0
-    foreach {match name} $names {
+    foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} continue
       if {[$net getWire] ne "NULL"} {

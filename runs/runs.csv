@@ -44,3 +44,10 @@ r41_eco_antenna,eco,,,,,0,,,antenna stage on r38's route: 0 router violations; 7
 r42_eco_no_setup_repair,eco,-2.493,-101.0,0.052,,,,,trial: r38's functional round without repair_timing -setup; own timing on fresh extraction; 45 nets gained over 20 fF of wire (_01669_ 22.3 to 187.8 fF) although their pins stayed
 r37_whole_run,whole,-3.208,-154.5,0.048,,0,760623,93133,make signoff in a clean clone; 9d9605b to the route then resumed at f60972e for the ECO after the placement-estimate ECO failed its antenna stage on two detours; route 0 violations; ECO rounds repeat r32 and r34; 2 h 59 min without the stopped attempt
 r37_signoff,sign-off,-3.208,-154.5,0.048,,0,760623,93133,SIGNOFF FAIL (record against r21; re-recorded with --only slack --record) with DRC LVS routing parasitics clean; lock not applicable in the clone; slew 459 pins worst 5.905 ns; capacitance 12 worst 322.6 fF; antenna 2; scan shift and clock stop on the final netlist pass; clock report fails core_clk 3.586 ns and 0.720 ns
+r43_whole_run,whole run,,,,,,,,make signoff in a clean clone of e3e7dd7 stopped by hand in placement after 5 min to take the r46 change; not a result
+r44_eco_guides,eco,-1.810,-71.6,0.052,,0,,,trial on r37's route (e3e7dd7): touched nets given back the guides they had just before the ECO's global route; 2162 of 2511 nets in old guides; route 0 violations; own timing on fresh extraction before the antenna stage; worst path through a clkbuf_1 added on wire-load models (230 fF 4.2 ns); 802 slew pins 39 capacitance
+r45_eco_guides_snapshot,eco,,,,,0,,,trial: guides and wire lengths taken before any edit; 2113 of 2511 nets in old guides; route 0 violations; 12 nets grew over 100 um to twice their length; session stopped with a Tcl error before writing its database because its script was edited while it ran
+r46_eco_estimates_guides,eco,-0.926,-27.5,0.053,,0,,,trial of c1e0a46 on r37's route: placement estimates for changed nets and a buffer's net given its parent's guides; 2028 of 2414 nets in old guides; 579 slew pins 5 capacitance; 3 detours on its route; its antenna stage's second round stopped the router (DRT-0206)
+r47_whole_run,whole run,,,,,,,,make signoff in a clean clone of c1e0a46 stopped by hand in its routing stage since its ECO would repeat r46; not a result
+r48_eco_patches,eco,-0.322,-4.0,0.052,,0,,,trial of 8d42287 on r37's route: pins moved off their net's old guides joined by one-gcell patches; 2374 of 2414 nets in old guides (346 patched); 0 nets grew; 0 guides over 400 um; 605 slew pins 1 capacitance; route 20 min 30 s at 6 threads
+r50_eco_antenna_rounds,eco,,,,,0,,,trial of 8d42287's antenna stage on r46's route: 9 nets over the ratio after round 1; round 2 removed their diodes and wires and rerouted them (0 violations); round 3 left 3; failed its reach check (1 detour) as r46's route must; only 5 of the 9 nets taken in round 2 (fault in the name list; fixed after 8d42287)
