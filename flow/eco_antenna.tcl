@@ -51,7 +51,29 @@ foreach round {1 2 3} {
         }
       }
     }
-    puts "antenna round 2: $removed diodes removed and $cleared nets to route again"
+    # Close the gaps that the removed diodes leave in the diode names
+    # The repair appears to number each new diode ANTENNA_ from the count of diodes in the design:
+    # on trial r48's functional result, with 113 names missing below the highest, the shift round's
+    # repair crashed in setDiodeLoc (SIGSEGV), and with the names closed up the same repair ran.
+    set numbered {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+        lappend numbered [list $number $inst]
+      }
+    }
+    set next 1
+    set renamed 0
+    foreach entry [lsort -integer -index 0 $numbered] {
+      lassign $entry number inst
+      if {$number != $next} {
+        if {![$inst rename ANTENNA_$next]} {
+          error "diode [$inst getName] cannot take the name ANTENNA_$next"
+        }
+        incr renamed
+      }
+      incr next
+    }
+    puts "antenna round 2: $removed diodes removed, $renamed renamed to close the gaps, and $cleared nets to route again"
   } elseif {$antennas > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   }
