@@ -51,29 +51,7 @@ foreach round {1 2 3} {
         }
       }
     }
-    # Close the gaps that the removed diodes leave in the diode names
-    # The repair appears to number each new diode ANTENNA_ from the count of diodes in the design:
-    # on trial r48's functional result, with 113 names missing below the highest, the shift round's
-    # repair crashed in setDiodeLoc (SIGSEGV), and with the names closed up the same repair ran.
-    set numbered {}
-    foreach inst [$block getInsts] {
-      if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
-        lappend numbered [list $number $inst]
-      }
-    }
-    set next 1
-    set renamed 0
-    foreach entry [lsort -integer -index 0 $numbered] {
-      lassign $entry number inst
-      if {$number != $next} {
-        if {![$inst rename ANTENNA_$next]} {
-          error "diode [$inst getName] cannot take the name ANTENNA_$next"
-        }
-        incr renamed
-      }
-      incr next
-    }
-    puts "antenna round 2: $removed diodes removed, $renamed renamed to close the gaps, and $cleared nets to route again"
+    puts "antenna round 2: $removed diodes removed and $cleared nets to route again"
   } elseif {$antennas > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   }
@@ -82,6 +60,31 @@ foreach round {1 2 3} {
   set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
   puts "antenna round $round: $violations routing violations, $antennas nets over the antenna ratio"
 }
+# Close the gaps that removed diodes leave in the diode names
+# The repair appears to number each new diode ANTENNA_ from the count of diodes in the design: on
+# trial r48's functional result, with 113 names missing below the highest, the shift round's repair
+# crashed in setDiodeLoc (SIGSEGV), and with the names closed up the same repair ran. The names are
+# closed after the last route of this session, since the router keeps the instances by name and
+# stopped on a renamed diode (DRT-0297, r49).
+set numbered {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    lappend numbered [list $number $inst]
+  }
+}
+set next 1
+set renamed 0
+foreach entry [lsort -integer -index 0 $numbered] {
+  lassign $entry number inst
+  if {$number != $next} {
+    if {![$inst rename ANTENNA_$next]} {
+      error "diode [$inst getName] cannot take the name ANTENNA_$next"
+    }
+    incr renamed
+  }
+  incr next
+}
+puts "diode names: $renamed diodes renamed to close the gaps"
 global_connect
 
 # Count the nets of two or more pins without a wire
