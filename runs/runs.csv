@@ -51,3 +51,5 @@ r46_eco_estimates_guides,eco,-0.926,-27.5,0.053,,0,,,trial of c1e0a46 on r37's r
 r47_whole_run,whole run,,,,,,,,make signoff in a clean clone of c1e0a46 stopped by hand in its routing stage since its ECO would repeat r46; not a result
 r48_eco_patches,eco,-0.322,-4.0,0.052,,0,,,trial of 8d42287 on r37's route: pins moved off their net's old guides joined by one-gcell patches; 2374 of 2414 nets in old guides (346 patched); 0 nets grew; 0 guides over 400 um; 605 slew pins 1 capacitance; route 20 min 30 s at 6 threads
 r50_eco_antenna_rounds,eco,,,,,0,,,trial of 8d42287's antenna stage on r46's route: 9 nets over the ratio after round 1; round 2 removed their diodes and wires and rerouted them (0 violations); round 3 left 3; failed its reach check (1 detour) as r46's route must; only 5 of the 9 nets taken in round 2 (fault in the name list; fixed after 8d42287)
+r49_whole_run,whole run,-0.338,-4.152,0.048,215,0,760945,93133,make signoff in a clean clone of 8d42287; ECO rounds route touched nets in their own guides (2374 of 2414 in the functional round; 0 nets grew); resumed twice in the functional antenna stage (c5604f8 then 01fedc9; diode name gaps); route 0 violations; 3 h 27 min without the stopped attempts
+r49_signoff,sign-off,-0.338,-4.152,0.048,,0,760945,93133,SIGNOFF FAIL (record against r37; re-recorded with --only slack --record) with DRC LVS routing parasitics clean; open slack (33 endpoints) electrical (353 slew pins at ss worst 1.877 ns at u_band0 wmask0; 1 capacitance excess u_col1 dout1[1]) antenna (2 nets at SRAM inputs); own checks pass; clock report fails core_clk 3.588 ns and 0.720 ns

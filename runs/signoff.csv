@@ -5,11 +5,11 @@ nagoya_jd,core_area_um2,5.90173e+06
 nagoya_jd,die_area_um2,6.00884e+06
 nagoya_jd,excepted_endpoints,132
 nagoya_jd,exceptions,19
-nagoya_jd,hold_slack_ns,0.048237
+nagoya_jd,hold_slack_ns,0.048234
 nagoya_jd,max_delays_ns,130.989
 nagoya_jd,period_ns,13.333
 nagoya_jd,power_mw,108.922
-nagoya_jd,setup_slack_ns,-3.20758
+nagoya_jd,setup_slack_ns,-0.338465
 nagoya_jd,synth_cells,93133
 nagoya_jd,timed_endpoints,44791
 nagoya_jd,wire_length_um,5.71725e+06
