@@ -211,11 +211,94 @@ if {$mode eq "func"} {
   }
 }
 
+if {$mode eq "func"} {
+  # Give every tie output load a tie cell of its own beside it
+  # Synthesis leaves one conb_1 for many constant inputs, and the floorplan does not split them: in
+  # run r49 one tie drove 79 pins over 5.6 mm of wire, the write masks of every SRAM among them
+  # (1.877 ns of slew at ss), and another 106 pins in the substitution unit; the two held 127 of the
+  # 322 input pins over the slew limit. Split once, in the functional round.
+  set ties_before [llength [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]]
+  foreach port {LO HI} {
+    repair_tie_fanout -separation 2 [get_lib_pins */sky130_fd_sc_hd__conb_1/$port]
+  }
+  set ties_after [llength [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]]
+  puts "ECO ties: $ties_before tie cells before the split, $ties_after after"
+}
+
+# Buffer beside an SRAM pin
+# A buffer placed at the pin's centre (legalized below) takes either the SRAM input, split from a net
+# whose driver stands far away, or every load of an SRAM output, on a net of its own. It is left free
+# to repair: marked dont_touch, it stopped the slew repair of the net that it loads (RSZ-3006).
+proc sram_pin_buffer {iterm kind} {
+  global block
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set name "eco_[string map {/ _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]_${kind}"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] ${name}_buf]
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  if {$kind eq "in"} {
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    $iterm connect $output
+  } else {
+    set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+  }
+  [$buffer findITerm X] connect $output
+  return [$buffer getName]
+}
+
+# SRAM outputs over their capacitance limit get a buffer beside the pin
+# In run r49 u_col1's dout1[1] drove a register placed 130 um off across met3 (40.85 fF against the
+# SRAM's 27.56 fF), and the slew repair passed over it in both rounds.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set sram_buffers {}
+set over_cap [lsort -unique [lmap {line pin_name} \
+  [regexp -all -line -inline {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $cap_report] {set pin_name}]]
+foreach pin_name $over_cap {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+    lappend sram_buffers [sram_pin_buffer $iterm out]
+  }
+}
+# SRAM inputs driven from over 1 mm away get a buffer beside the pin
+# The run-time SRAM abstract gives each input a gate area of 0.06 um2, so even with diodes a met3 or
+# met4 run of about 1 mm to the pin breaks the antenna ratio: in runs r37 and r49 u_band0's web0, driven
+# by a buffer 1.34 mm away, stayed over after three rounds of diode repair (29,421 against 5,938). The
+# buffer's own input takes the long wire.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set other [$driver getBBox]
+      set distance [expr {abs([$box xMin] + [$box xMax] - [$other xMin] - [$other xMax]) / 2 \
+        + abs([$box yMin] + [$box yMax] - [$other yMin] - [$other yMax]) / 2}]
+      if {$distance > 1000 * [$block getDefUnits]} {
+        lappend sram_buffers [sram_pin_buffer $iterm in]
+      }
+    }
+  }
+}
+puts "ECO SRAM pin buffers: [llength $sram_buffers] ([lrange $sram_buffers 0 9])"
+
 # Repair slew, setup and hold on the extracted parasitics
 # Slew and capacitance are repaired in both rounds, so the shift round also repairs the nets that the
 # functional round's last antenna diodes loaded (5.151 ns at ss in r26). A margin of 20% quadrupled the
 # nets routed again in r27, and the global router, which counts the kept wires as blockages, sent some
-# of them far round. In shift mode one test clock drives every domain, so paths into the
+# of them far round; touched nets now go back into their own guides (below). In shift mode one test clock drives every domain, so paths into the
 # synchronizers, from the reset pins and to the bus outputs get hold and removal checks against the
 # core_clk tree, which arrives later than the others.
 # Give the nets that the repairs create or change estimates from placement
@@ -229,9 +312,14 @@ foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
   read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
 puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
-repair_design
+
+# Repair with margins
+# Nets that the repairs change are timed on placement estimates, and their routed wires come out
+# longer: in run r49 the functional round read +0.008 ns of setup before routing and the sign-off
+# -0.338 ns, and 195 input pins that no tie drove ended over the slew limit, the median 17% over it.
+repair_design -slew_margin 20 -cap_margin 20
 if {$mode eq "func"} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05
 
