@@ -457,6 +457,7 @@ proc guide_patch {box target} {
 }
 set restored 0
 set patched 0
+set split_far 0
 set kept {}
 foreach net [dict values $touched] {
   set name [$net getName]
@@ -473,6 +474,52 @@ foreach net [dict values $touched] {
   set covered [expr {[llength $old] > 0}]
   set patches {}
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  # A net with only part of its old net's pins, such as either side of a new repeater, keeps its old
+  # guides only within two gcells of its pins' box, joined by a direct path. The old guides are a tree
+  # over every old pin, and the detailed router follows the tree between the pins that are left: in
+  # trial r53 two nets of a wire repeater in u_operand_buffer, with pins 132 x 280 um apart, were routed
+  # over 1.5 mm through their parent's guides and ended 459 um beyond their pins (a detour), and one
+  # of 60 x 82 um over 2.9 mm (3.96 ns of slew). Given new global routes instead (trial r54), 747 such
+  # nets got 18 routes reaching over 400 um beyond their pins. The direct path is one gcell wide on
+  # every routing layer, across then up from each pin to the driver's gcell, as the patches below.
+  set trimmed {}
+  if {$covered && $aligned && [net_pins $net] ne [dict get $pins_before [lindex $sources 0]]} {
+    set px0 inf; set py0 inf; set px1 -inf; set py1 -inf
+    foreach box $boxes {
+      set px0 [expr {min($px0, [$box xMin])}]; set py0 [expr {min($py0, [$box yMin])}]
+      set px1 [expr {max($px1, [$box xMax])}]; set py1 [expr {max($py1, [$box yMax])}]
+    }
+    set reach 0
+    foreach guide $old {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      set reach [expr {max($reach, $px0 - $x0, $py0 - $y0, $x1 - $px1, $y1 - $py1)}]
+    }
+    if {$reach > 2 * $gcell} {
+      set cx0 [expr {($px0 / $gcell - 2) * $gcell}]
+      set cy0 [expr {($py0 / $gcell - 2) * $gcell}]
+      set cx1 [expr {($px1 / $gcell + 3) * $gcell}]
+      set cy1 [expr {($py1 / $gcell + 3) * $gcell}]
+      foreach guide $old {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set x0 [expr {max($x0, $cx0)}]; set y0 [expr {max($y0, $cy0)}]
+        set x1 [expr {min($x1, $cx1)}]; set y1 [expr {min($y1, $cy1)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+          lappend trimmed [list $layer $via_layer $x0 $y0 $x1 $y1 $congested $jumper $to_term]
+        }
+      }
+      set driver [lindex [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] \
+        [$net getBTerms] [$net getITerms]] 0]
+      set target [$driver getBBox]
+      set target [list [$target xMin] [$target yMin] [$target xMax] [$target yMax]]
+      foreach box $boxes {
+        lappend trimmed {*}[guide_patch $box $target]
+      }
+      incr split_far
+    }
+  }
+  if {[llength $trimmed]} {
+    set old $trimmed
+  }
   foreach box $boxes {
     if {!$covered} break
     set nearest inf
@@ -512,7 +559,8 @@ foreach net [dict values $touched] {
   incr restored
 }
 puts "ECO guides: $restored nets routed in their old guides ($patched of them with a pin joined to them\
-  by a patch), [llength $kept] in new global routes"
+  by a patch; $split_far with part of an old net's pins, in old guides trimmed to two gcells round\
+  their pins and a direct path), [llength $kept] in new global routes"
 puts "ECO guide reach: [guide_reach $kept]"
 
 # Route the touched nets
