@@ -432,8 +432,9 @@ foreach {name guides} $guides_before {
 set patch_reach [expr {$aligned ? 4 * $gcell : 0}]
 puts "ECO guides: gcell [expr {$gcell / double([$block getDefUnits])}] um, patches [expr {$aligned ? "up to four gcells" : "left out, guides off the grid"}]"
 set routing_layers [lmap name {li1 met1 met2 met3 met4} {[[ord::get_db] getTech] findLayer $name}]
+set die_area [$block getDieArea]
 proc guide_patch {box target} {
-  global gcell routing_layers
+  global gcell routing_layers die_area
   # gcell indices of the pin's centre and of the nearest point of the target guide
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -449,6 +450,9 @@ proc guide_patch {box target} {
     [list [expr {$jx * $gcell}] [expr {min($iy, $jy) * $gcell}] [expr {($jx + 1) * $gcell}] [expr {(max($iy, $jy) + 1) * $gcell}]]]
   set guides {}
   foreach strip $strips {
+    # Strips in the last gcells at the north and east edges end at the die, as the router's own do.
+    lassign $strip x0 y0 x1 y1
+    set strip [list $x0 $y0 [expr {min($x1, [$die_area xMax])}] [expr {min($y1, [$die_area yMax])}]]
     foreach layer $routing_layers {
       lappend guides [list $layer $layer {*}$strip 0 0 0]
     }
@@ -474,14 +478,17 @@ foreach net [dict values $touched] {
   set covered [expr {[llength $old] > 0}]
   set patches {}
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
-  # A net with only part of its old net's pins, such as either side of a new repeater, keeps its old
-  # guides only within two gcells of its pins' box, joined by a direct path. The old guides are a tree
-  # over every old pin, and the detailed router follows the tree between the pins that are left: in
-  # trial r53 two nets of a wire repeater in u_operand_buffer, with pins 132 x 280 um apart, were routed
-  # over 1.5 mm through their parent's guides and ended 459 um beyond their pins (a detour), and one
-  # of 60 x 82 um over 2.9 mm (3.96 ns of slew). Given new global routes instead (trial r54), 747 such
+  # A net with only part of its old net's pins, such as either side of a new repeater, takes a direct
+  # path when the old guides reach over two gcells beyond its pins' box. The old guides are a tree over
+  # every old pin, and the detailed router follows the tree between the pins that are left: in trial
+  # r53 two nets of a wire repeater in u_operand_buffer, with pins 132 x 280 um apart, were routed over
+  # 1.5 mm through their parent's guides and ended 459 um beyond their pins (a detour), and one of
+  # 60 x 82 um over 2.9 mm (3.96 ns of slew). Given new global routes instead (trial r54), 747 such
   # nets got 18 routes reaching over 400 um beyond their pins. The direct path is one gcell wide on
-  # every routing layer, across then up from each pin to the driver's gcell, as the patches below.
+  # every routing layer, across then up from each pin to the driver's gcell, as the patches below. The
+  # old guides clipped to the pins' box were tried with it and stopped the router (DRT-0229, run r52):
+  # clipped pieces that meet no guide on the layers next to theirs and hold no pin give it nothing to
+  # split at.
   set trimmed {}
   if {$covered && $aligned && [net_pins $net] ne [dict get $pins_before [lindex $sources 0]]} {
     set px0 inf; set py0 inf; set px1 -inf; set py1 -inf
@@ -495,18 +502,6 @@ foreach net [dict values $touched] {
       set reach [expr {max($reach, $px0 - $x0, $py0 - $y0, $x1 - $px1, $y1 - $py1)}]
     }
     if {$reach > 2 * $gcell} {
-      set cx0 [expr {($px0 / $gcell - 2) * $gcell}]
-      set cy0 [expr {($py0 / $gcell - 2) * $gcell}]
-      set cx1 [expr {($px1 / $gcell + 3) * $gcell}]
-      set cy1 [expr {($py1 / $gcell + 3) * $gcell}]
-      foreach guide $old {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-        set x0 [expr {max($x0, $cx0)}]; set y0 [expr {max($y0, $cy0)}]
-        set x1 [expr {min($x1, $cx1)}]; set y1 [expr {min($y1, $cy1)}]
-        if {$x0 < $x1 && $y0 < $y1} {
-          lappend trimmed [list $layer $via_layer $x0 $y0 $x1 $y1 $congested $jumper $to_term]
-        }
-      }
       set driver [lindex [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] \
         [$net getBTerms] [$net getITerms]] 0]
       set target [$driver getBBox]
@@ -559,8 +554,8 @@ foreach net [dict values $touched] {
   incr restored
 }
 puts "ECO guides: $restored nets routed in their old guides ($patched of them with a pin joined to them\
-  by a patch; $split_far with part of an old net's pins, in old guides trimmed to two gcells round\
-  their pins and a direct path), [llength $kept] in new global routes"
+  by a patch; $split_far with part of an old net's pins on a direct path instead),\
+  [llength $kept] in new global routes"
 puts "ECO guide reach: [guide_reach $kept]"
 
 # Route the touched nets
