@@ -53,3 +53,6 @@ r48_eco_patches,eco,-0.322,-4.0,0.052,,0,,,trial of 8d42287 on r37's route: pins
 r50_eco_antenna_rounds,eco,,,,,0,,,trial of 8d42287's antenna stage on r46's route: 9 nets over the ratio after round 1; round 2 removed their diodes and wires and rerouted them (0 violations); round 3 left 3; failed its reach check (1 detour) as r46's route must; only 5 of the 9 nets taken in round 2 (fault in the name list; fixed after 8d42287)
 r49_whole_run,whole run,-0.338,-4.152,0.048,215,0,760945,93133,make signoff in a clean clone of 8d42287; ECO rounds route touched nets in their own guides (2374 of 2414 in the functional round; 0 nets grew); resumed twice in the functional antenna stage (c5604f8 then 01fedc9; diode name gaps); route 0 violations; 3 h 27 min without the stopped attempts
 r49_signoff,sign-off,-0.338,-4.152,0.048,,0,760945,93133,SIGNOFF FAIL (record against r37; re-recorded with --only slack --record) with DRC LVS routing parasitics clean; open slack (33 endpoints) electrical (353 slew pins at ss worst 1.877 ns at u_band0 wmask0; 1 capacitance excess u_col1 dout1[1]) antenna (2 nets at SRAM inputs); own checks pass; clock report fails core_clk 3.588 ns and 0.720 ns
+r51_whole_run,whole run,,,,,,,,make signoff in a clean clone of de9b014 stopped by hand in its routing stage to free the cores for trials r53 and r54 and release run r52; not a result
+r53_eco_margins,eco,-0.264,-1.7,0.063,,0,,,trial of 8f03c21 on r49's route (6 threads): tie per load (15 ties to 346); SRAM pin buffers (u_col1 dout1[1]; u_band0 csb0 web0; u_sym csb1); repair margins slew/cap 20% setup 0.3 ns; estimate +0.290 ns; 9425 nets rerouted (0 violations in 37 min); 118 slew pins at ss; antenna rounds 4 3 3 nets; FAIL on 2 detours (repeater nets in their parent's guide tree)
+r54_eco_split_nets,eco,,,,,,,,trial of 7ad459c's first form on r49's route (8 threads): split nets with far-reaching old guides on new global routes; 747 such nets; 18 guides over 400 um beyond their pins; stopped before detailed routing
