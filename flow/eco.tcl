@@ -479,7 +479,8 @@ foreach net [dict values $touched] {
   set patches {}
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
   # A net with only part of its old net's pins, such as either side of a new repeater, takes a direct
-  # path when the old guides reach over two gcells beyond its pins' box. The old guides are a tree over
+  # path when the old guides reach over 400 um beyond its pins' box, the reach that the antenna stage
+  # fails as a detour. The old guides are a tree over
   # every old pin, and the detailed router follows the tree between the pins that are left: in trial
   # r53 two nets of a wire repeater in u_operand_buffer, with pins 132 x 280 um apart, were routed over
   # 1.5 mm through their parent's guides and ended 459 um beyond their pins (a detour), and one of
@@ -488,7 +489,9 @@ foreach net [dict values $touched] {
   # every routing layer, across then up from each pin to the driver's gcell, as the patches below. The
   # old guides clipped to the pins' box were tried with it and stopped the router (DRT-0229, run r52):
   # clipped pieces that meet no guide on the layers next to theirs and hold no pin give it nothing to
-  # split at.
+  # split at. With the strips alone for every such net reaching over two gcells (999 nets), the
+  # router of r52's second resumption fell from 66,740 violations only to 3,492 in ten passes (50 min),
+  # against 659 in six for the old guides (r53), and was stopped.
   set trimmed {}
   if {$covered && $aligned && [net_pins $net] ne [dict get $pins_before [lindex $sources 0]]} {
     set px0 inf; set py0 inf; set px1 -inf; set py1 -inf
@@ -501,7 +504,7 @@ foreach net [dict values $touched] {
       lassign $guide layer via_layer x0 y0 x1 y1
       set reach [expr {max($reach, $px0 - $x0, $py0 - $y0, $x1 - $px1, $y1 - $py1)}]
     }
-    if {$reach > 2 * $gcell} {
+    if {$reach > 400 * [$block getDefUnits]} {
       set driver [lindex [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] \
         [$net getBTerms] [$net getITerms]] 0]
       set target [$driver getBBox]
