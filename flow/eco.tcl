@@ -313,11 +313,13 @@ foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
 }
 puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
 
-# Repair with margins
+# Repair setup with a margin
 # Nets that the repairs change are timed on placement estimates, and their routed wires come out
 # longer: in run r49 the functional round read +0.008 ns of setup before routing and the sign-off
-# -0.338 ns, and 195 input pins that no tie drove ended over the slew limit, the median 17% over it.
-repair_design -slew_margin 20 -cap_margin 20
+# -0.338 ns. Slew and capacitance are repaired without a margin: margins of 20% (trial r53) resized
+# 2,853 cells and added 339 buffers, the round routed 9,425 nets again, and the new repeaters' nets
+# brought detours and a router that converged too slowly for the run (r52).
+repair_design
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100
 }
