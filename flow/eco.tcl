@@ -211,94 +211,11 @@ if {$mode eq "func"} {
   }
 }
 
-if {$mode eq "func"} {
-  # Give every tie output load a tie cell of its own beside it
-  # Synthesis leaves one conb_1 for many constant inputs, and the floorplan does not split them: in
-  # run r49 one tie drove 79 pins over 5.6 mm of wire, the write masks of every SRAM among them
-  # (1.877 ns of slew at ss), and another 106 pins in the substitution unit; the two held 127 of the
-  # 322 input pins over the slew limit. Split once, in the functional round.
-  set ties_before [llength [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]]
-  foreach port {LO HI} {
-    repair_tie_fanout -separation 2 [get_lib_pins */sky130_fd_sc_hd__conb_1/$port]
-  }
-  set ties_after [llength [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]]
-  puts "ECO ties: $ties_before tie cells before the split, $ties_after after"
-}
-
-# Buffer beside an SRAM pin
-# A buffer placed at the pin's centre (legalized below) takes either the SRAM input, split from a net
-# whose driver stands far away, or every load of an SRAM output, on a net of its own. It is left free
-# to repair: marked dont_touch, it stopped the slew repair of the net that it loads (RSZ-3006).
-proc sram_pin_buffer {iterm kind} {
-  global block
-  set net [$iterm getNet]
-  set inst [$iterm getInst]
-  set name "eco_[string map {/ _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]_${kind}"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] ${name}_buf]
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  if {$kind eq "in"} {
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    $iterm connect $output
-  } else {
-    set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-  }
-  [$buffer findITerm X] connect $output
-  return [$buffer getName]
-}
-
-# SRAM outputs over their capacitance limit get a buffer beside the pin
-# In run r49 u_col1's dout1[1] drove a register placed 130 um off across met3 (40.85 fF against the
-# SRAM's 27.56 fF), and the slew repair passed over it in both rounds.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set cap_report [sta::redirect_string_end]
-set sram_buffers {}
-set over_cap [lsort -unique [lmap {line pin_name} \
-  [regexp -all -line -inline {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $cap_report] {set pin_name}]]
-foreach pin_name $over_cap {
-  set iterm [$block findITerm $pin_name]
-  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
-    lappend sram_buffers [sram_pin_buffer $iterm out]
-  }
-}
-# SRAM inputs driven from over 1 mm away get a buffer beside the pin
-# The run-time SRAM abstract gives each input a gate area of 0.06 um2, so even with diodes a met3 or
-# met4 run of about 1 mm to the pin breaks the antenna ratio: in runs r37 and r49 u_band0's web0, driven
-# by a buffer 1.34 mm away, stayed over after three rounds of diode repair (29,421 against 5,938). The
-# buffer's own input takes the long wire.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set box [$iterm getBBox]
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set other [$driver getBBox]
-      set distance [expr {abs([$box xMin] + [$box xMax] - [$other xMin] - [$other xMax]) / 2 \
-        + abs([$box yMin] + [$box yMax] - [$other yMin] - [$other yMax]) / 2}]
-      if {$distance > 1000 * [$block getDefUnits]} {
-        lappend sram_buffers [sram_pin_buffer $iterm in]
-      }
-    }
-  }
-}
-puts "ECO SRAM pin buffers: [llength $sram_buffers] ([lrange $sram_buffers 0 9])"
-
 # Repair slew, setup and hold on the extracted parasitics
 # Slew and capacitance are repaired in both rounds, so the shift round also repairs the nets that the
 # functional round's last antenna diodes loaded (5.151 ns at ss in r26). A margin of 20% quadrupled the
 # nets routed again in r27, and the global router, which counts the kept wires as blockages, sent some
-# of them far round; touched nets now go back into their own guides (below). In shift mode one test clock drives every domain, so paths into the
+# of them far round. In shift mode one test clock drives every domain, so paths into the
 # synchronizers, from the reset pins and to the bus outputs get hold and removal checks against the
 # core_clk tree, which arrives later than the others.
 # Give the nets that the repairs create or change estimates from placement
@@ -312,16 +229,9 @@ foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
   read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
 puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
-
-# Repair setup with a margin
-# Nets that the repairs change are timed on placement estimates, and their routed wires come out
-# longer: in run r49 the functional round read +0.008 ns of setup before routing and the sign-off
-# -0.338 ns. Slew and capacitance are repaired without a margin: margins of 20% (trial r53) resized
-# 2,853 cells and added 339 buffers, the round routed 9,425 nets again, and the new repeaters' nets
-# brought detours and a router that converged too slowly for the run (r52).
 repair_design
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100
+  repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05
 
@@ -434,9 +344,8 @@ foreach {name guides} $guides_before {
 set patch_reach [expr {$aligned ? 4 * $gcell : 0}]
 puts "ECO guides: gcell [expr {$gcell / double([$block getDefUnits])}] um, patches [expr {$aligned ? "up to four gcells" : "left out, guides off the grid"}]"
 set routing_layers [lmap name {li1 met1 met2 met3 met4} {[[ord::get_db] getTech] findLayer $name}]
-set die_area [$block getDieArea]
 proc guide_patch {box target} {
-  global gcell routing_layers die_area
+  global gcell routing_layers
   # gcell indices of the pin's centre and of the nearest point of the target guide
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -452,9 +361,6 @@ proc guide_patch {box target} {
     [list [expr {$jx * $gcell}] [expr {min($iy, $jy) * $gcell}] [expr {($jx + 1) * $gcell}] [expr {(max($iy, $jy) + 1) * $gcell}]]]
   set guides {}
   foreach strip $strips {
-    # Strips in the last gcells at the north and east edges end at the die, as the router's own do.
-    lassign $strip x0 y0 x1 y1
-    set strip [list $x0 $y0 [expr {min($x1, [$die_area xMax])}] [expr {min($y1, [$die_area yMax])}]]
     foreach layer $routing_layers {
       lappend guides [list $layer $layer {*}$strip 0 0 0]
     }
@@ -463,7 +369,6 @@ proc guide_patch {box target} {
 }
 set restored 0
 set patched 0
-set split_far 0
 set kept {}
 foreach net [dict values $touched] {
   set name [$net getName]
@@ -480,46 +385,6 @@ foreach net [dict values $touched] {
   set covered [expr {[llength $old] > 0}]
   set patches {}
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
-  # A net with only part of its old net's pins, such as either side of a new repeater, takes a direct
-  # path when the old guides reach over 400 um beyond its pins' box, the reach that the antenna stage
-  # fails as a detour. The old guides are a tree over
-  # every old pin, and the detailed router follows the tree between the pins that are left: in trial
-  # r53 two nets of a wire repeater in u_operand_buffer, with pins 132 x 280 um apart, were routed over
-  # 1.5 mm through their parent's guides and ended 459 um beyond their pins (a detour), and one of
-  # 60 x 82 um over 2.9 mm (3.96 ns of slew). Given new global routes instead (trial r54), 747 such
-  # nets got 18 routes reaching over 400 um beyond their pins. The direct path is one gcell wide on
-  # every routing layer, across then up from each pin to the driver's gcell, as the patches below. The
-  # old guides clipped to the pins' box were tried with it and stopped the router (DRT-0229, run r52):
-  # clipped pieces that meet no guide on the layers next to theirs and hold no pin give it nothing to
-  # split at. With the strips alone for every such net reaching over two gcells (999 nets), the
-  # router of r52's second resumption fell from 66,740 violations only to 3,492 in ten passes (50 min),
-  # against 659 in six for the old guides (r53), and was stopped.
-  set trimmed {}
-  if {$covered && $aligned && [net_pins $net] ne [dict get $pins_before [lindex $sources 0]]} {
-    set px0 inf; set py0 inf; set px1 -inf; set py1 -inf
-    foreach box $boxes {
-      set px0 [expr {min($px0, [$box xMin])}]; set py0 [expr {min($py0, [$box yMin])}]
-      set px1 [expr {max($px1, [$box xMax])}]; set py1 [expr {max($py1, [$box yMax])}]
-    }
-    set reach 0
-    foreach guide $old {
-      lassign $guide layer via_layer x0 y0 x1 y1
-      set reach [expr {max($reach, $px0 - $x0, $py0 - $y0, $x1 - $px1, $y1 - $py1)}]
-    }
-    if {$reach > 400 * [$block getDefUnits]} {
-      set driver [lindex [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] \
-        [$net getBTerms] [$net getITerms]] 0]
-      set target [$driver getBBox]
-      set target [list [$target xMin] [$target yMin] [$target xMax] [$target yMax]]
-      foreach box $boxes {
-        lappend trimmed {*}[guide_patch $box $target]
-      }
-      incr split_far
-    }
-  }
-  if {[llength $trimmed]} {
-    set old $trimmed
-  }
   foreach box $boxes {
     if {!$covered} break
     set nearest inf
@@ -559,8 +424,7 @@ foreach net [dict values $touched] {
   incr restored
 }
 puts "ECO guides: $restored nets routed in their old guides ($patched of them with a pin joined to them\
-  by a patch; $split_far with part of an old net's pins on a direct path instead),\
-  [llength $kept] in new global routes"
+  by a patch), [llength $kept] in new global routes"
 puts "ECO guide reach: [guide_reach $kept]"
 
 # Route the touched nets
