@@ -88,3 +88,8 @@ pins, joined by one-gcell strips from each pin to the driver; in r52's resumed f
 router stopped on the clipped pieces (``[ERROR DRT-0229] genGuides_split split_indices is empty on
 met3``), since a piece that meets no guide on the layers next to its own and holds no pin gives it
 nothing to split at. Commit 685cd65 gives such nets the strips alone (record r52_whole_run.rst).
+
+After r52 (four forms of the round, none completed; record r52_whole_run.rst) the flow's ECO script
+was returned to r49's (commit 818947e), so that ``make signoff`` rebuilds the release run. The next
+attempt has three measured parts to start from: a tie per load, the SRAM pin buffers, and the 0.3 ns
+setup margin; the slew margins and the routing of the new repeaters' nets are what failed.

@@ -56,3 +56,4 @@ r49_signoff,sign-off,-0.338,-4.152,0.048,,0,760945,93133,SIGNOFF FAIL (record ag
 r51_whole_run,whole run,,,,,,,,make signoff in a clean clone of de9b014 stopped by hand in its routing stage to free the cores for trials r53 and r54 and release run r52; not a result
 r53_eco_margins,eco,-0.264,-1.7,0.063,,0,,,trial of 8f03c21 on r49's route (6 threads): tie per load (15 ties to 346); SRAM pin buffers (u_col1 dout1[1]; u_band0 csb0 web0; u_sym csb1); repair margins slew/cap 20% setup 0.3 ns; estimate +0.290 ns; 9425 nets rerouted (0 violations in 37 min); 118 slew pins at ss; antenna rounds 4 3 3 nets; FAIL on 2 detours (repeater nets in their parent's guide tree)
 r54_eco_split_nets,eco,,,,,,,,trial of 7ad459c's first form on r49's route (8 threads): split nets with far-reaching old guides on new global routes; 747 such nets; 18 guides over 400 um beyond their pins; stopped before detailed routing
+r52_whole_run,whole run,,,,,19,,,make signoff in a clean clone of 8f03c21 (route stage as r49); functional ECO round tried in four forms and the run stopped: 8f03c21 (trial r53 failed its reach check) 7ad459c (DRT-0229 on clipped guides) 685cd65 (strips for 999 split nets: 3492 violations after 10 passes) 8253b1d (strips over 400 um: 713 after 13) f04e0df (no slew margins: 19 shorts left after 64 passes; strips across u_col1's SRAM); no final database; flow returned to r49's ECO

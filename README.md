@@ -113,6 +113,15 @@ them (runs r44 to r48, record [runs/r44_eco_guides.rst](runs/r44_eco_guides.rst)
 -0.338 ns, against -1.038 ns on the route before the ECO and -3.208 ns after the ECO of r37, with 353 slew pins
 (459 in r37) and 1 capacitance excess (12).
 
+A functional ECO round that gives each tie load a tie cell of its own, buffers beside the SRAM pins above and repairs
+with margins was measured on r49's route (trial r53, record [runs/r53_eco_margins.rst](runs/r53_eco_margins.rst)):
+setup -0.264 ns before the antenna stage against -0.322 ns, 118 slew pins at the slow corner, web0 closed, but the
+slew repair's new repeaters, routed in their parent nets' guides, left two detours, and none of the four forms of
+the round tried in whole run r52 (record [runs/r52_whole_run.rst](runs/r52_whole_run.rst)) completed the round: the
+first fails the reach check as in r53, and the last left 19 shorts where the direct-path guides given to split nets
+cross the SRAM u_col1. `make signoff` runs r49's ECO,
+and the changes are in the history for the next attempt.
+
 Open, each with its figure above and a row in [signoff/pending](signoff/pending):
 
 - setup at the slow corner (-0.338 ns, 33 endpoints, TNS -4.152 ns). The worst path runs from the substitution unit's
@@ -122,10 +131,14 @@ Open, each with its figure above and a row in [signoff/pending](signoff/pending)
   before the antenna stage, failed its reach check) and routes in each net's own guides (r49). Replicating the
   round_lane register next to each lane is a change to the RTL with this report as its reason, not made;
 - 353 slew pins over 1 ns at the slow corner, the worst at the band SRAMs' write-mask pins (1.877 ns), most of them
-  within 0.3 ns of the limit, and u_col1's SRAM output dout1[1] over its 27.56 fF capacitance limit at every corner;
+  within 0.3 ns of the limit, and u_col1's SRAM output dout1[1] over its 27.56 fF capacitance limit at every corner.
+  Of the 322 input pins among them, 127 are loads of two tie cells that drive 79 and 106 pins (the write masks of all
+  eight SRAMs among them), since the project's floorplan stage never splits tie fanout; most of the rest are nets that
+  the slew repair passed on placement estimates and whose routed wires came out longer. dout1[1] drives a register
+  130 um away over met3;
 - two nets over the antenna ratio at SRAM inputs (u_band0's web0 on met3, u_sym's din0[3] on met4), with long met3 and
   met4 wires into pins of 0.06 um² gate area. Three rounds of repair, the second removing their diodes and wires and
-  routing them again, left both; a buffer or a jumper beside the pin is the next step;
+  routing them again, left both. web0's driver stands 1.34 mm away;
 - the core_clk tree: insertion 3.588 ns and skew 0.720 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
   series from the pin to every sink, each 0.4 to 0.6 ns at the slow corner, and five other tree designs did no better
   (specification, core_clk tree).
