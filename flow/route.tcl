@@ -7,6 +7,11 @@ source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+# Keep the delay cells out of the slew and setup repairs
+# In run r49 this stage's repairs sized seven buffers into clkdlybuf4s15_2, one of them on the worst
+# setup path at sign-off (u_substitution's round_lane fanout, 0.84 ns at fanout 10). Hold repair, in
+# the clock tree and ECO stages, still uses them.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Route signals on met1 to met4 and clocks on met3 and met4, met5 carries supply only
@@ -71,26 +76,38 @@ proc report_slack {stage} {
 report_slack 5_1_global_route
 
 # Repair slew and setup on global-route parasitics
-# The repairs run outside incremental routing, which would reroute every repaired net at once, and
-# incremental routing then follows the legalized cells. Hold waits for the ECO stage. Incremental
+# Each repair runs inside incremental global routing, opened ahead of its edits: opened after them, it
+# left buffered nets without a route in the ECO (run r25). Hold waits for the ECO stage. Incremental
 # routing and antenna repair may end congested: otherwise they search, for over ten minutes, for nets
 # to move out of the SRAM pin gcells, whose overflow no reroute clears.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-report_slack 5_1_repair_design
-repair_timing -setup -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/5_1_congestion_repaired.rpt
-report_slack 5_1_repair_timing
+# Slew and capacitance are repaired with margins of 20%, since routed wires come out longer than
+# their global routes: in run r49, 195 input pins that no tie drove ended over the slew limit at
+# sign-off, the median 17% over it.
+proc repair_routed {stage setup_margin} {
+  global flow_out
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  report_slack ${stage}_repair_design
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $flow_out/reports/${stage}_congestion_repaired.rpt
+  report_slack ${stage}_repair_timing
+}
+repair_routed 5_1 0.0
 
-# Repair the antennas
+# Repair the antennas, then slew, capacitance and setup again
+# In run r49 the 7,125 diodes of the antenna repair took setup from -0.109 ns to -0.623 ns on the
+# global routes, and detailed routing and extraction took it to -1.038 ns ahead of the ECO, so the
+# repair after the diodes keeps a setup margin of 0.2 ns.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+report_slack 5_1_antennas
+repair_routed 5_1_after_antennas 0.2
 check_placement -verbose
 global_connect
-report_slack 5_1_antennas
 write_db $flow_out/5_1_global_route.odb
 
 if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
