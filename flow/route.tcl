@@ -76,8 +76,9 @@ proc report_slack {stage} {
 report_slack 5_1_global_route
 
 # Repair slew and setup on global-route parasitics
-# Each repair runs inside incremental global routing, opened ahead of its edits: opened after them, it
-# left buffered nets without a route in the ECO (run r25). Hold waits for the ECO stage. Incremental
+# The repairs run outside incremental routing, which would reroute every repaired net at once, and
+# incremental routing then follows the legalized cells: opened ahead of the repairs, it stopped on
+# congestion (GRT-0232, trial r57). Hold waits for the ECO stage. Incremental
 # routing and antenna repair may end congested: otherwise they search, for over ten minutes, for nets
 # to move out of the SRAM pin gcells, whose overflow no reroute clears.
 # Slew and capacitance are repaired with margins of 20%, since routed wires come out longer than
@@ -85,13 +86,13 @@ report_slack 5_1_global_route
 # sign-off, the median 17% over it.
 proc repair_routed {stage setup_margin} {
   global flow_out
-  global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   report_slack ${stage}_repair_design
-  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $flow_out/reports/${stage}_congestion_repaired.rpt
