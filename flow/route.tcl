@@ -84,31 +84,26 @@ report_slack 5_1_global_route
 # Slew and capacitance are repaired with margins of 20%, since routed wires come out longer than
 # their global routes: in run r49, 195 input pins that no tie drove ended over the slew limit at
 # sign-off, the median 17% over it.
-proc repair_routed {stage setup_margin} {
-  global flow_out
-  repair_design -slew_margin 20 -cap_margin 20
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  report_slack ${stage}_repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $flow_out/reports/${stage}_congestion_repaired.rpt
-  report_slack ${stage}_repair_timing
-}
-repair_routed 5_1 0.0
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+report_slack 5_1_repair_design
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/5_1_congestion_repaired.rpt
+report_slack 5_1_repair_timing
 
-# Repair the antennas, then slew, capacitance and setup again
-# In run r49 the 7,125 diodes of the antenna repair took setup from -0.109 ns to -0.623 ns on the
-# global routes, and detailed routing and extraction took it to -1.038 ns ahead of the ECO, so the
-# repair after the diodes keeps a setup margin of 0.2 ns.
+# Repair the antennas
+# A second slew, capacitance and setup repair after the diodes stopped on EST-0104 (inconsistent
+# parasitics state, trial r57), so the ECO repairs what the diodes load. With the margins above the
+# diodes took setup from -0.101 ns to -0.325 ns on the global routes (r57; r49 without margins
+# -0.109 ns to -0.623 ns).
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-report_slack 5_1_antennas
-repair_routed 5_1_after_antennas 0.2
 check_placement -verbose
 global_connect
+report_slack 5_1_antennas
 write_db $flow_out/5_1_global_route.odb
 
 if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
