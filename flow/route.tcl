@@ -95,15 +95,29 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_out/reports/5_1_congestion_repaired.rpt
 report_slack 5_1_repair_timing
 
-# Repair the antennas
-# A second slew, capacitance and setup repair after the diodes stopped on EST-0104 (inconsistent
-# parasitics state, trial r57), so the ECO repairs what the diodes load. With the margins above the
-# diodes took setup from -0.101 ns to -0.325 ns on the global routes (r57; r49 without margins
-# -0.109 ns to -0.623 ns).
+# Repair the antennas, then slew, capacitance and setup again
+# In run r49 the 7,125 diodes of the antenna repair took setup from -0.109 ns to -0.623 ns on the
+# global routes, and nothing repaired them before the ECO. Directly after the antenna repair the
+# resizer stops on EST-0104 (inconsistent parasitics state, trial r57 and whole run r58), even after a
+# global-route estimate; a placement estimate followed by the global-route estimate clears it, and the repairs after the diodes took setup from -0.698 ns to
+# -0.046 ns on r58's clock-tree database (trial r60). The setup repair keeps a margin of 0.2 ns for
+# detailed routing.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+report_slack 5_1_antennas
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+report_slack 5_1_antennas_repair_design
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
-report_slack 5_1_antennas
+report_slack 5_1_antennas_repair_timing
 write_db $flow_out/5_1_global_route.odb
 
 if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
