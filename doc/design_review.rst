@@ -14,12 +14,12 @@ Runs named ``test=...`` are runs of the top-level testbench. The other checks
 are the clock-stop script, the insertion script and the floorplan check script,
 which measure what the sign-off command does not, and the reference model's
 report. The testbench results are those of the sign-off of the release run
-r49, which ran the twelve testbench runs on the present RTL with Verilator
+r61, which ran the twelve testbench runs on the present RTL with Verilator
 5.046. The clock-stop script passes on the present RTL and on the final netlist
-of r49. The insertion script and the sign-off, which gives the sign-off checks
-named here, ran on the routed layout of r49 (the routing stage of r18 with both ECO
-rounds). The sign-off ends in SIGNOFF FAIL, with antenna, slack and electrical
-open and the record check failing before it was renewed from r49's slack.
+of r61. The insertion script and the sign-off, which gives the sign-off checks
+named here, ran on the routed layout of r61 (``make signoff`` from a clean
+checkout, both ECO rounds). With the project's pending list the sign-off of that
+layout ends in SIGNOFF OPEN, with slack and electrical open.
 The floorplan check runs in every CI run on the placed
 design of the floorplan under the routed layout, and passed at commit 392568a.
 The model figures come from the reference model's report.
@@ -39,7 +39,7 @@ The model figures come from the reference model's report.
      - serious
      - Halt has its own two-flop synchronizer into the clock control. The engine stops for halt only at a window boundary with nothing in flight. Every signal from the gated engine to ungated logic is a level under a handshake.
      - test=halt, idle and busy, bit-exact, and the clock-stop script
-     - test=halt passes, and the clock-stop script passes (30 stops of each clock, 45 restarts of the engine clock, first pulse 2 cycles after each request, on the RTL and on the r49 final netlist)
+     - test=halt passes, and the clock-stop script passes (30 stops of each clock, 45 restarts of the engine clock, first pulse 2 cycles after each request, on the RTL and on the r61 final netlist)
    * - R2
      - Windows solved in time order carried taps tracked on chips far from the midamble into window 2, whose tap error came to about twice that of the link estimate, and window 1's residual took in the uncancelled midamble.
      - serious
@@ -75,7 +75,7 @@ The model figures come from the reference model's report.
      - serious
      - The chip writer and port 0 of each receive buffer run on rx_clk. Buffer written and buffer full cross as levels. An rx reset frees only the buffer being written.
      - test=clock_stop (core_clk stopped for more than 10 us in mid-slot, bit-exact) and the clock-stop script
-     - test=clock_stop passes, and the clock-stop script passes on the RTL and on the r49 final netlist
+     - test=clock_stop passes, and the clock-stop script passes on the RTL and on the r61 final netlist
    * - R8
      - Releasing rx_rst_n while rx_clk was stopped needed two rx_clk edges, so a strobe on the first chips after the restart was lost.
      - minor
@@ -93,13 +93,13 @@ The model figures come from the reference model's report.
      - serious
      - No unit gates. The core_clk pin is on the east edge, and the trunk and spines run on the upper layers (met3 and met4) with clkbuf_16 about every millimetre, estimated at 2.8 ns.
      - insertion script on the routed layout at the slow corner
-     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report on the routed layout of r49 gives 3.588 ns with 0.720 ns skew at the slow corner, over both caps, and 2.000 ns with 0.416 ns at the typical corner (r37: 3.586 ns and 0.720 ns) (r18 route before the ECO: 3.581 ns and 0.716 ns, r14: 4.225 ns and 0.911 ns). Five other tree designs measured at the clock tree stage did no better (specification, core_clk tree).
+     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report on the routed layout of r61 gives 3.578 ns with 0.728 ns skew at the slow corner, over both caps, and 1.984 ns with 0.408 ns at the typical corner (r49: 3.588 ns and 0.720 ns, r37: 3.586 ns and 0.720 ns) (r18 route before the ECO: 3.581 ns and 0.716 ns, r14: 4.225 ns and 0.911 ns). Five other tree designs measured at the clock tree stage did no better (specification, core_clk tree).
    * - R11
      - Port 1's read data leave the top edge of a receive buffer, north or south, not toward the engine, and the 0.028 pF that the macro can drive allows about 120 um of wire.
      - minor
      - Port 1 capture registers sit in gaps of at least 150 um above and below the receive buffers, within 100 um of the pins.
      - floorplan check script and the electrical check of the sign-off
-     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um, CI run at 392568a). In the sign-off of r49 the capacitance check names no receive-buffer pin, and its one excess at each corner is a column SRAM output, u_col1's dout1[1], at 40.85 fF against 27.56 fF at the slow corner (39.77 fF at tt).
+     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um, CI run at 392568a). In the sign-off of r61 the capacitance check finds no excess at any corner; the largest receive-buffer load is u_rx_buf1's dout1[1] at 8.681 fF at tt against 27.56 fF (r49: one excess at each corner, u_col1's dout1[1] at 40.85 fF at the slow corner).
    * - R12
      - After a core reset the slot counter was reloaded from the next estimate header. If that estimate belonged to a slot already lost in the reset, the counter locked one slot behind, and every later slot was detected with the wrong estimate.
      - serious
@@ -117,7 +117,7 @@ The model figures come from the reference model's report.
      - serious
      - Every flop is reset only by its own domain's reset, and every crossing protocol returns to idle by itself after either side is reset.
      - test=reset_each, test=reset_all and the crossings check of the sign-off
-     - both pass, and the crossings check of the r49 sign-off passes (63 crossings, none unlisted, structure only)
+     - both pass, and the crossings check of the r61 sign-off passes (63 crossings, none unlisted, structure only)
    * - R15
      - A valid/ready transfer between an ungated link and the gated engine could complete on one side only when the gate closed, so a word was lost or repeated.
      - serious

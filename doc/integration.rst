@@ -10,24 +10,23 @@ the north edge. The port and register behaviour is given in the interface
 specification, and these notes cover what you need to place, clock, reset,
 supply and test the block in the chip.
 
-This is release 1.0, and the block is not signed off. The release run r49
-rebuilt the layout with ``make signoff`` from a clean checkout, through both
-ECO rounds, and its sign-off ended ``SIGNOFF FAIL``. These items are open:
+This is release 1.0, and the block is not signed off. The release run r61
+rebuilt the layout with ``make signoff`` from a clean checkout in one
+uninterrupted command, through both ECO rounds, and the sign-off of its layout
+with the project's pending list ends ``SIGNOFF OPEN``. These items are open:
 
-* Setup at the slow corner in functional mode (-0.338 ns, 33 endpoints, from
+* Setup at the slow corner in functional mode (-0.259 ns, 18 endpoints, from
   the substitution unit to the lanes' operand registers).
-* The core_clk tree, with 3.588 ns insertion and 0.720 ns skew at the slow
+* The core_clk tree, with 3.578 ns insertion and 0.728 ns skew at the slow
   corner against 3.0 ns and 0.6 ns.
-* 353 pins over the 1 ns slew limit at the slow corner (12 at the typical
-  corner), and one capacitance excess at every corner, at u_col1's SRAM output
-  dout1[1].
-* Two nets over the antenna ratio, at u_band0's web0 and u_sym's din0[3].
+* 2 pins over the 1 ns slew limit at the slow corner (1.014 ns, one net in the
+  operand buffer); no capacitance excess.
 
 Every hold and removal check meets in both modes at every corner, and DRC, LVS,
-routing, parasitics, IR drop, gate-level simulation, equivalence, crossings
-and the clock rules pass. The setup miss means that the block must not be run
-at 75 MHz at the slow corner. At the typical and fast corners every setup check
-meets (+4.852 ns and +5.478 ns in the sign-off).
+routing, antenna, parasitics, IR drop, gate-level simulation, equivalence,
+crossings and the clock rules pass. The setup miss means that the block must
+not be run at 75 MHz at the slow corner. At the typical and fast corners every
+setup check meets (+5.054 ns and +5.416 ns in the sign-off).
 
 Every figure below names the run that made it, and the views you receive are
 built from the same final database. Treat every figure as provisional until a
@@ -204,7 +203,7 @@ request, and no pulse is ever truncated. The request is the core_clk edge at
 which the wake condition is registered in the core domain, or for a cleared
 halt the edge at which the halt synchronizer's output falls. The clock-stop
 check measured 2 cycles over 45 restarts, with none truncated, on the RTL and
-on the final netlist of the release run r49.
+on the final netlist of the release run r61.
 
 You can also stop any of the three clocks from outside, for any length,
 without losing or duplicating a chip or a symbol, under these rules.
@@ -268,7 +267,7 @@ the chains. The tester budget is 20 ns on every port in shift, 40% of the
 test period, and the table below gives the slack of every port in shift
 mode. Setup, hold and removal in shift mode meet at both corners (the shift
 rows of the hand-off timing reports in the next section). The scan shift check
-traced and shifted all eight chains on the final database of r49.
+traced and shifted all eight chains on the final database of r61.
 
 .. include:: figures/ports_shift.rst
 
@@ -289,9 +288,9 @@ corners therefore uses that view with a 10% derate on the macros, and these
 figures are estimates:
 
 * The slack of every path that starts or ends at an SRAM pin, at ss and ff.
-  On the final database of r49 with its slow-corner extraction, report_checks
-  from the SRAM instances gives 4.78 ns of setup slack at ss (a u_band0 read
-  into its capture register), and to them 0.63 ns (u_band0's addr0[1]).
+  On the final database of r61 with its slow-corner extraction, report_checks
+  from the SRAM instances gives 4.573 ns of setup slack at ss (a u_rx_buf1 read
+  into its capture register), and to them 1.225 ns (u_band0's addr0[5]).
 * The Liberty timing models at ss_100C_1v60 and ff_n40C_1v95, wherever an arc
   passes an SRAM.
 * The SRAM share of the power (power table), and so the total.
@@ -357,4 +356,4 @@ that the budgets keep counting from that arrival.
 A timing report fails when a file that it reads is missing or when a section
 comes out empty, for example a reset pin with no check. ``make
 timing-reports-fault`` shows both cases failing. Short excerpts of the reports
-of the release run r49 are kept with the run records.
+of the release run r61 are kept with the run records.

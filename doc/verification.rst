@@ -221,7 +221,7 @@ Results
 In sign-off r35 all twelve runs pass on the RTL, built with Verilator 5.046
 (``--timing``) by the sign-off command, and they pass again on the synthesized
 netlist and on the r34 final netlist from three random starts and from all
-ones. The sign-offs of the release runs r37 and r49 pass the same bench and
+ones. The sign-offs of the release runs r37, r49 and r61 pass the same bench and
 gate-level checks, each on its own final netlist. In r35 the runs took 20.3 s of wall time together, and the bench check
 45 s with its build. Both depend on the load of the machine. The workload gives
 ``FIGURE slot_cycles 43625``, against the 45,000-cycle limit of the

@@ -57,3 +57,10 @@ r51_whole_run,whole run,,,,,,,,make signoff in a clean clone of de9b014 stopped 
 r53_eco_margins,eco,-0.264,-1.7,0.063,,0,,,trial of 8f03c21 on r49's route (6 threads): tie per load (15 ties to 346); SRAM pin buffers (u_col1 dout1[1]; u_band0 csb0 web0; u_sym csb1); repair margins slew/cap 20% setup 0.3 ns; estimate +0.290 ns; 9425 nets rerouted (0 violations in 37 min); 118 slew pins at ss; antenna rounds 4 3 3 nets; FAIL on 2 detours (repeater nets in their parent's guide tree)
 r54_eco_split_nets,eco,,,,,,,,trial of 7ad459c's first form on r49's route (8 threads): split nets with far-reaching old guides on new global routes; 747 such nets; 18 guides over 400 um beyond their pins; stopped before detailed routing
 r52_whole_run,whole run,,,,,19,,,make signoff in a clean clone of 8f03c21 (route stage as r49); functional ECO round tried in four forms and the run stopped: 8f03c21 (trial r53 failed its reach check) 7ad459c (DRT-0229 on clipped guides) 685cd65 (strips for 999 split nets: 3492 violations after 10 passes) 8253b1d (strips over 400 um: 713 after 13) f04e0df (no slew margins: 19 shorts left after 64 passes; strips across u_col1's SRAM); no final database; flow returned to r49's ECO
+r55_whole_run,whole run,-0.338,-4.152,0.048,215,0,760945,93133,make signoff in a clean clone of 31cd3ba (r49's scripts) in one uninterrupted command (23:04 to 02:14; 3 h 10 min); every figure equals r49's; SIGNOFF OPEN (record passes); own checks pass; clock report fails core_clk 3.588 ns and 0.720 ns
+r56_whole_run,whole run,,,,,,,,make signoff in a clean clone of 4360b82 (repairs inside incremental global routing); stopped by hand in its clock-tree stage when trial r57 stopped on GRT-0232; not a result
+r57_route_repairs,global route,-0.325,-4.4,0.027,215,,,,trial of the routing stage on r49's clock-tree database (4 threads; ROUTE_STOP=global): 4360b82 stopped on GRT-0232; 0ad5e82 (repairs before incremental routing; 20% slew/cap margins: 730 buffers; 5336 diodes) -0.101 ns before the diodes and -0.325 ns after; repair after the diodes stopped on EST-0104
+r58_whole_run,whole run,-0.698,-9.3,0.042,215,,,,make signoff in a clean clone of 0ad5e82: ties 15 to 287; 3 SRAM pin buffers; cts -0.163 ns; global route -1.976 ns; -0.091 ns before and -0.698 ns after 4817 diodes; stopped by EST-0104 in the routing stage at 23:53
+r59_whole_run,whole run,,,,,,,,make signoff in a clean clone of f54b756 (no repair after the diodes); stopped by hand at 00:21 in its routing stage for r61; not a result
+r60_route_repairs,global route,-0.046,-0.1,0.042,215,,,,trial of f54b756's routing stage with a placement then global-route estimate and repairs after the diodes on r58's clock-tree database (2 threads; ROUTE_STOP=global): -0.698 ns after the diodes; -0.250 ns after slew repair (29 buffers); -0.046 ns after setup repair (0.2 ns margin)
+r61_whole_run,whole run,-0.259,-1.752,0.049,215,0,781214,93133,make signoff in a clean clone of 8350f53 in one uninterrupted command (00:21 to 03:11; 2 h 50 min); before ECO -0.538 ns; functional ECO routed 228 nets; antenna rounds 2 1 0 nets; 2 slew pins at 1.014 ns; 0 capacitance excesses; 0 antenna nets; SIGNOFF FAIL on a pending antenna row with nothing under it and the record's cell area; own checks pass; clock report fails core_clk 3.578 ns and 0.728 ns
