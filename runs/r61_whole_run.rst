@@ -97,8 +97,14 @@ The antenna check found 0 nets over the ratio and failed only because the pendin
 nagoya_jd:antenna had nothing left under it; the record check failed only on the cell area
 (781,214 um² against the recorded 757,190 um² of r21, over the 2% band; r49: 760,945 um²), which the new repairs raised on purpose.
 The row was removed, the other rows renewed, and ``signoff run signoff/nagoya_jd.toml -D
-flow=<r61>/build/flow --record`` was run on r61's layout from the project's checkout (r61_record
-below), which renews runs/signoff.csv.
+flow=<r61>/build/flow --record`` was run on r61's layout from the project's checkout (row
+r61_record in runs.csv), which renews runs/signoff.csv. It ended::
+
+   SIGNOFF OPEN nagoya_jd (not signed off): 27 passed; open: slack, electrical; not applicable:
+   frozen, rebuilt, levels, faults, record
+
+with the lock check passing in the project's checkout and the record check not applicable while it
+records.
 
 .. list-table:: r61 against r49 (r55 repeated r49 to the last digit)
    :header-rows: 1

@@ -64,3 +64,4 @@ r58_whole_run,whole run,-0.698,-9.3,0.042,215,,,,make signoff in a clean clone o
 r59_whole_run,whole run,,,,,,,,make signoff in a clean clone of f54b756 (no repair after the diodes); stopped by hand at 00:21 in its routing stage for r61; not a result
 r60_route_repairs,global route,-0.046,-0.1,0.042,215,,,,trial of f54b756's routing stage with a placement then global-route estimate and repairs after the diodes on r58's clock-tree database (2 threads; ROUTE_STOP=global): -0.698 ns after the diodes; -0.250 ns after slew repair (29 buffers); -0.046 ns after setup repair (0.2 ns margin)
 r61_whole_run,whole run,-0.259,-1.752,0.049,215,0,781214,93133,make signoff in a clean clone of 8350f53 in one uninterrupted command (00:21 to 03:11; 2 h 50 min); before ECO -0.538 ns; functional ECO routed 228 nets; antenna rounds 2 1 0 nets; 2 slew pins at 1.014 ns; 0 capacitance excesses; 0 antenna nets; SIGNOFF FAIL on a pending antenna row with nothing under it and the record's cell area; own checks pass; clock report fails core_clk 3.578 ns and 0.728 ns
+r61_record,sign-off,-0.259,-1.752,0.049,,0,781214,93133,signoff run --record on r61 layout from the project checkout with the renewed pending list (8 jobs; 03:16 to 03:46): SIGNOFF OPEN 27 passed; open slack (18 endpoints) electrical (2 slew pins at 1.014 ns); antenna 0 nets; lock passes; runs/signoff.csv renewed from r61
