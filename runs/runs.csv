@@ -65,3 +65,4 @@ r59_whole_run,whole run,,,,,,,,make signoff in a clean clone of f54b756 (no repa
 r60_route_repairs,global route,-0.046,-0.1,0.042,215,,,,trial of f54b756's routing stage with a placement then global-route estimate and repairs after the diodes on r58's clock-tree database (2 threads; ROUTE_STOP=global): -0.698 ns after the diodes; -0.250 ns after slew repair (29 buffers); -0.046 ns after setup repair (0.2 ns margin)
 r61_whole_run,whole run,-0.259,-1.752,0.049,215,0,781214,93133,make signoff in a clean clone of 8350f53 in one uninterrupted command (00:21 to 03:11; 2 h 50 min); before ECO -0.538 ns; functional ECO routed 228 nets; antenna rounds 2 1 0 nets; 2 slew pins at 1.014 ns; 0 capacitance excesses; 0 antenna nets; SIGNOFF FAIL on a pending antenna row with nothing under it and the record's cell area; own checks pass; clock report fails core_clk 3.578 ns and 0.728 ns
 r61_record,sign-off,-0.259,-1.752,0.049,,0,781214,93133,signoff run --record on r61 layout from the project checkout with the renewed pending list (8 jobs; 03:16 to 03:46): SIGNOFF OPEN 27 passed; open slack (18 endpoints) electrical (2 slew pins at 1.014 ns); antenna 0 nets; lock passes; runs/signoff.csv renewed from r61
+r62_eco_margins,eco,-0.189,-0.2,0.053,,0,,,trial on r61 route (6 threads): functional ECO round with 10% slew/cap margins and 0.2 ns setup margin; 873 nets rerouted (0 violations); estimate +0.216 ns; own STA before the antenna stage -0.189 ns with no slew or capacitance pin over (r61 same point -0.251 ns; 12 pins); antenna rounds 3 3 0 nets; 0 detours; not in the flow

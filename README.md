@@ -131,7 +131,9 @@ Open, each with its figure above and a row in [signoff/pending](signoff/pending)
   operand registers, with 0.80 ns of clock skew against it. Replicating the round_lane register next to each lane is
   a change to the RTL with this report as its reason, not made;
 - 2 pins over 1 ns of slew at the slow corner: u_operand_buffer's _13492_ (o211ai_4) drives its one load over 371 um
-  of wire at 1.014 ns;
+  of wire at 1.014 ns. The functional ECO round repairs without margins; with 10% slew and capacitance margins and a
+  0.2 ns setup margin on r61's route (trial r62, record [runs/r62_eco_margins.rst](runs/r62_eco_margins.rst), not in
+  the flow) the round left no slew pin and -0.189 ns of setup before its antenna stage, which passed;
 - the core_clk tree: insertion 3.578 ns and skew 0.728 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
   series from the pin to every sink, each 0.4 to 0.6 ns at the slow corner, and five other tree designs did no better
   (specification, core_clk tree).
