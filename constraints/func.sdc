@@ -85,8 +85,8 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Reset inputs
-# Bound each reset pin to its domain's period and drop its hold check, because assertion is
-# asynchronous and release passes the domain's two-flop synchronizer.
+# Bound each reset pin to its own domain's period and drop its hold check, because assertion is
+# asynchronous and release passes a two-flop synchronizer in each domain that the pin resets.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 97.656 -ignore_clock_latency -from [get_ports rx_rst_n]
@@ -95,23 +95,24 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # Crossings between rx_clk and core_clk
-# Buffer-written and buffer-full levels pass two-flop synchronizers, and the slot number is held stable
-# while its written level is high. Bound each path to one core_clk period and drop its hold check.
+# Buffer fill and release toggles pass two-flop synchronizers, and the slot number is held stable while
+# its buffer is pending. Bound each path to one core_clk period and drop its hold check.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # Crossings between hclk and core_clk
-# Halt, snapshot request and acknowledge, configuration need, events and status pass two-flop
-# synchronizers, and snapshot data are held while a request is open. Bound each path to one core_clk
-# period and drop its hold check.
+# Halt, the configuration write count, the event counts and status pass two-flop synchronizers, and
+# the configuration registers are sampled only while the synchronized write count is steady. Bound each
+# path to one core_clk period, which also bounds the skew between the bits of a Gray count, and drop
+# its hold check.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Crossing from rx_clk to hclk
-# The slot-dropped toggle passes a two-flop synchronizer. Bound it to one hclk period and drop its hold check.
+# The slot-dropped Gray count passes two-flop synchronizers. Bound it to one hclk period and drop its hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks hclk]

@@ -19,17 +19,15 @@ module jd_ahb_regs (
 
   // Core crossings
   output logic        halt_request,
-  output logic        snapshot_request,
-  output logic [15:0] snapshot_scramble,
-  output logic [7:0]  snapshot_step,
-  input  logic        snapshot_ack,
-  input  logic        config_need,
-  input  logic [1:0]  event_gray [3],
+  output logic [1:0]  write_count,
+  output logic [15:0] scramble,
+  output logic [7:0]  track_step,
+  input  logic [15:0] event_gray [3],
   input  logic        gate_open,
   input  logic        halted,
 
   // Receive crossing
-  input  logic        drop_event
+  input  logic [15:0] drop_gray
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E4A0100;
@@ -58,11 +56,8 @@ module jd_ahb_regs (
   logic write_now;
   logic [9:0] read_index;
 
-  logic [15:0] scramble;
-  logic [7:0] track_step;
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
-  logic [15:0] counter [4];
 
   logic halt_next;
   logic [15:0] scramble_next;
@@ -72,23 +67,13 @@ module jd_ahb_regs (
   logic [15:0] counter_next [4];
   logic [31:0] read_value;
 
-  logic [1:0] gray_synced [3];
-  logic [1:0] gray_delayed [3];
-  logic [1:0] gray_seen [3];
-  logic [1:0] core_increment [3];
-  logic [1:0] increment [4];
-  logic drop_synced;
-  logic drop_seen;
-  logic [2:0] settle_count;
-  logic settled;
+  logic [15:0] event_count [4];
+  logic [15:0] gray_synced [4];
+  logic [15:0] gray_seen [4];
   logic [3:0] event_now;
   logic gate_open_synced;
   logic halted_synced;
-  logic ack_synced;
-  logic need_synced;
   logic config_written;
-  logic dirty;
-  logic take_snapshot;
 
   // Synchronize the bus reset
   jd_sync #(.RESET_VALUE(1'b0)) u_reset_sync (
@@ -123,24 +108,25 @@ module jd_ahb_regs (
   assign write_now = write_pending && hready;
   assign config_written = write_now && ((write_index == ADDR_SCRAMBLE) || (write_index == ADDR_TRACK_STEP));
 
+  // Order the event counts as the counters and interrupt bits
+  assign event_count[0] = event_gray[SLOT_DONE];
+  assign event_count[1] = drop_gray;
+  assign event_count[2] = event_gray[SLOT_SKIPPED];
+  assign event_count[3] = event_gray[ESTIMATE_DISCARDED];
+
   // Synchronize event counts and status
-  for (genvar e = 0; e < 3; e++) begin : g_event_sync
-    for (genvar i = 0; i < 2; i++) begin : g_bit
+  // The Gray counts are cleared by this same reset in their own domains, so each counter register is
+  // the synchronized count itself and misses no event of an hclk stop.
+  for (genvar c = 0; c < 4; c++) begin : g_event_sync
+    for (genvar i = 0; i < 16; i++) begin : g_bit
       jd_sync #(.RESET_VALUE(1'b0)) u_event_sync (
         .clk   (hclk),
         .rst_n (bus_reset_n),
-        .d     (event_gray[e][i]),
-        .q     (gray_synced[e][i])
+        .d     (event_count[c][i]),
+        .q     (gray_synced[c][i])
       );
     end
   end
-
-  jd_sync #(.RESET_VALUE(1'b0)) u_drop_sync (
-    .clk   (hclk),
-    .rst_n (bus_reset_n),
-    .d     (drop_event),
-    .q     (drop_synced)
-  );
 
   jd_sync #(.RESET_VALUE(1'b0)) u_gate_open_sync (
     .clk   (hclk),
@@ -157,48 +143,23 @@ module jd_ahb_regs (
   );
 
   // Count new events
-  // The Gray counts pass one more register, so that a core reset, which clears them, is always seen
-  // together with the configuration need that the same reset raises. Counting pauses while that need is
-  // high, and for four edges after the bus reset, while the synchronizers still show reset values.
-  assign settled = (settle_count == 3'd4);
-
   always_ff @(posedge hclk or negedge bus_reset_n) begin
     if (!bus_reset_n) begin
-      settle_count <= '0;
-      drop_seen <= 1'b0;
-      for (int e = 0; e < 3; e++) begin
-        gray_delayed[e] <= '0;
-        gray_seen[e] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        gray_seen[c] <= '0;
       end
     end else begin
-      drop_seen <= drop_synced;
-      for (int e = 0; e < 3; e++) begin
-        gray_delayed[e] <= gray_synced[e];
-        gray_seen[e] <= gray_delayed[e];
-      end
-      if (!settled) begin
-        settle_count <= settle_count + 3'd1;
+      for (int c = 0; c < 4; c++) begin
+        gray_seen[c] <= gray_synced[c];
       end
     end
   end
 
-  for (genvar e = 0; e < 3; e++) begin : g_event_count
-    logic [1:0] binary_now;
-    logic [1:0] binary_seen;
-
-    assign binary_now = {gray_delayed[e][1], gray_delayed[e][1] ^ gray_delayed[e][0]};
-    assign binary_seen = {gray_seen[e][1], gray_seen[e][1] ^ gray_seen[e][0]};
-    assign core_increment[e] = (settled && !need_synced) ? (binary_now - binary_seen) : 2'd0;
-  end
-
-  // Order the increments as the counters and interrupt bits
-  assign increment[0] = core_increment[SLOT_DONE];
-  assign increment[1] = {1'b0, settled && drop_synced && !drop_seen};
-  assign increment[2] = core_increment[SLOT_SKIPPED];
-  assign increment[3] = core_increment[ESTIMATE_DISCARDED];
-
   for (genvar c = 0; c < 4; c++) begin : g_event_now
-    assign event_now[c] = (increment[c] != 2'd0);
+    for (genvar i = 0; i < 16; i++) begin : g_bit
+      assign counter_next[c][i] = ^gray_synced[c][15:i];
+    end
+    assign event_now[c] = (gray_synced[c] != gray_seen[c]);
   end
 
   // Compute the next register values
@@ -216,10 +177,6 @@ module jd_ahb_regs (
     irq_status_next = irq_status_next | event_now;
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_counter_next
-    assign counter_next[c] = counter[c] + {14'd0, increment[c]};
-  end
-
   // Update the registers
   always_ff @(posedge hclk or negedge bus_reset_n) begin
     if (!bus_reset_n) begin
@@ -229,9 +186,6 @@ module jd_ahb_regs (
       irq_status <= '0;
       irq_enable <= '0;
       irq <= 1'b0;
-      for (int c = 0; c < 4; c++) begin
-        counter[c] <= '0;
-      end
     end else begin
       halt_request <= halt_next;
       scramble <= scramble_next;
@@ -239,9 +193,6 @@ module jd_ahb_regs (
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
       irq <= |(irq_status_next & irq_enable_next);
-      for (int c = 0; c < 4; c++) begin
-        counter[c] <= counter_next[c];
-      end
     end
   end
 
@@ -272,40 +223,13 @@ module jd_ahb_regs (
     end
   end
 
-  // Send configuration snapshots to the core
-  // Data stay stable while the request differs from the acknowledge.
-  jd_sync #(.RESET_VALUE(1'b0)) u_ack_sync (
-    .clk   (hclk),
-    .rst_n (bus_reset_n),
-    .d     (snapshot_ack),
-    .q     (ack_synced)
-  );
-
-  jd_sync #(.RESET_VALUE(1'b0)) u_need_sync (
-    .clk   (hclk),
-    .rst_n (bus_reset_n),
-    .d     (config_need),
-    .q     (need_synced)
-  );
-
-  assign take_snapshot = (snapshot_request == ack_synced) && (dirty || need_synced);
-
-  // Send one snapshot after every bus reset. A reset that falls inside a handshake can leave the core with a
-  // value caught while the data cleared, and the registers now hold their reset values.
-
+  // Count configuration writes in Gray code for the core
+  // The core takes SCRAMBLE and TRACK_STEP only while this count stays still.
   always_ff @(posedge hclk or negedge bus_reset_n) begin
     if (!bus_reset_n) begin
-      snapshot_request <= 1'b0;
-      snapshot_scramble <= '0;
-      snapshot_step <= '0;
-      dirty <= 1'b1;
-    end else begin
-      if (take_snapshot) begin
-        snapshot_request <= !snapshot_request;
-        snapshot_scramble <= scramble;
-        snapshot_step <= track_step;
-      end
-      dirty <= (dirty && !take_snapshot) || config_written;
+      write_count <= '0;
+    end else if (config_written) begin
+      write_count <= {write_count[0], !write_count[1]};
     end
   end
 

@@ -2,15 +2,16 @@
 module jd_clock_control (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        hresetn,
   input  logic        test_mode,
   output logic        core_reset_n,
   output logic        engine_clk,
   output logic        gate_open,
 
   // Buffer ownership
-  input  logic [1:0]  buffer_written,
+  input  logic [1:0]  fill_toggle,
   input  logic [7:0]  buffer_tag [2],
-  output logic [1:0]  buffer_full,
+  output logic [1:0]  free_toggle,
   output logic        slot_valid,
   output logic        slot_buffer,
   output logic [7:0]  slot_number,
@@ -27,17 +28,15 @@ module jd_clock_control (
   input  logic        halt_request,
   output logic        halt,
 
-  // Configuration snapshot
-  input  logic        snapshot_request,
-  input  logic [15:0] snapshot_scramble,
-  input  logic [7:0]  snapshot_step,
-  output logic        snapshot_ack,
-  output logic        config_need,
+  // Configuration
+  input  logic [1:0]  write_count,
+  input  logic [15:0] scramble,
+  input  logic [7:0]  track_step,
   output logic [15:0] cfg_scramble,
   output logic [7:0]  cfg_step,
 
   // Events and status
-  output logic [1:0]  event_gray [3],
+  output logic [15:0] event_gray [3],
   output logic        halted
 );
 
@@ -46,20 +45,23 @@ module jd_clock_control (
   localparam int ESTIMATE_DISCARDED = 2;
 
   logic reset_synced_n;
-  logic [1:0] written_synced;
-  logic [2:0] written_history [2];
-  logic [1:0] confirm;
+  logic count_synced_n;
+  logic count_reset_n;
+  logic [1:0] fill_synced;
+  logic [1:0] pending;
   logic [1:0] accept;
-  logic [1:0] stale;
   logic [1:0] queued;
   logic [1:0] queued_next;
   logic [7:0] queued_tag [2];
   logic older;
   logic release_now;
   logic gate_close;
-  logic request_synced;
-  logic [1:0] settle_count;
-  logic settled;
+  logic [1:0] count_synced;
+  logic [1:0] count_last;
+  logic steady;
+  logic [1:0] steady_run;
+  logic [23:0] sample;
+  logic [23:0] sample_last;
   logic [2:0] event_now;
 
   // Synchronize the core reset
@@ -89,47 +91,28 @@ module jd_clock_control (
     .q     (halt)
   );
 
-  // Synchronize the written levels
-  for (genvar b = 0; b < 2; b++) begin : g_written_sync
-    jd_sync #(.RESET_VALUE(1'b0)) u_written_sync (
+  // Synchronize the fill toggles
+  for (genvar b = 0; b < 2; b++) begin : g_fill_sync
+    jd_sync #(.RESET_VALUE(1'b0)) u_fill_sync (
       .clk   (core_clk),
       .rst_n (core_reset_n),
-      .d     (buffer_written[b]),
-      .q     (written_synced[b])
+      .d     (fill_toggle[b]),
+      .q     (fill_synced[b])
     );
   end
 
-  // Confirm a written level over four edges
-  // The tag is sampled on the first edge that shows the level, and the level is taken only if it is still
-  // high three edges later. A level cut short by a receive reset then never queues a tag that was sampled
-  // while the reset cleared it.
-  for (genvar b = 0; b < 2; b++) begin : g_confirm
-    assign confirm[b] = written_synced[b] && (&written_history[b]) && !buffer_full[b];
-    assign accept[b] = confirm[b] && !stale[b];
-  end
-
-  // Discard levels left high from before a core reset
-  // Such a buffer is acknowledged so that the receive side frees it, but it is not queued again,
-  // because the engine may already have detected it. The synchronizer shows real samples from the
-  // second edge after reset on.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      stale <= 2'b11;
-    end else if (settle_count[1]) begin
-      stale <= stale & written_synced;
-    end
-  end
+  // Take a buffer once its fill toggle differs from its release toggle
+  // The receive side does not write a held buffer, so its slot number is stable by then.
+  assign pending = fill_synced ^ free_toggle;
+  assign accept = pending & ~queued;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      written_history[0] <= '0;
-      written_history[1] <= '0;
       queued_tag[0] <= '0;
       queued_tag[1] <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        written_history[b] <= {written_history[b][1:0], written_synced[b]};
-        if (written_synced[b] && !written_history[b][0]) begin
+        if (accept[b]) begin
           queued_tag[b] <= buffer_tag[b];
         end
       end
@@ -152,7 +135,7 @@ module jd_clock_control (
     end else begin
       queued <= queued_next;
       if (accept == 2'b11) begin
-        older <= ($signed(queued_tag[1] - queued_tag[0]) < 0);
+        older <= ($signed(buffer_tag[1] - buffer_tag[0]) < 0);
       end else if (accept[0] && queued_next[1]) begin
         older <= 1'b1;
       end else if (accept[1] && queued_next[0]) begin
@@ -161,16 +144,16 @@ module jd_clock_control (
     end
   end
 
-  // Hold each buffer until the receive side has dropped its written level
+  // Toggle release to free a buffer
+  // The receive side sees the toggle on rx_clk alone, so a release reaches it even if core_clk stops
+  // right after.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      buffer_full <= '0;
+      free_toggle <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (confirm[b]) begin
-          buffer_full[b] <= 1'b1;
-        end else if (!written_synced[b] && !queued[b]) begin
-          buffer_full[b] <= 1'b0;
+        if (release_now && (slot_buffer == b[0])) begin
+          free_toggle[b] <= !free_toggle[b];
         end
       end
     end
@@ -196,56 +179,77 @@ module jd_clock_control (
     end
   end
 
-  // Receive the configuration snapshot
-  // For three edges after reset the acknowledge only follows the request, because the request
-  // synchronizer still shows its reset value and the data behind it may be changing.
-  jd_sync #(.RESET_VALUE(1'b0)) u_request_sync (
+  // Synchronize the bus reset for the event counts
+  // The counts are cleared with the counter registers, so a core reset never loses an event.
+  jd_sync #(.RESET_VALUE(1'b0)) u_count_reset_sync (
     .clk   (core_clk),
-    .rst_n (core_reset_n),
-    .d     (snapshot_request),
-    .q     (request_synced)
+    .rst_n (hresetn),
+    .d     (1'b1),
+    .q     (count_synced_n)
   );
 
-  assign settled = (settle_count == 2'd3);
+  assign count_reset_n = test_mode ? hresetn : count_synced_n;
+
+  // Take the configuration registers
+  // The bus side counts its SCRAMBLE and TRACK_STEP writes in Gray code. Two samples are taken only
+  // while the synchronized count stays still, and the older one is used once they agree after four
+  // still edges, so a write, an hclk reset or a clock stop never leaves the core with a mixed value.
+  for (genvar i = 0; i < 2; i++) begin : g_count_sync
+    jd_sync #(.RESET_VALUE(1'b0)) u_count_sync (
+      .clk   (core_clk),
+      .rst_n (core_reset_n),
+      .d     (write_count[i]),
+      .q     (count_synced[i])
+    );
+  end
+
+  assign steady = (count_synced == count_last);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      settle_count <= '0;
-      snapshot_ack <= 1'b0;
-      config_need <= 1'b1;
+      count_last <= '0;
+      steady_run <= '0;
+      sample <= '0;
+      sample_last <= '0;
       cfg_scramble <= '0;
       cfg_step <= '0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 2'd1;
-      snapshot_ack <= request_synced;
-    end else if (request_synced != snapshot_ack) begin
-      snapshot_ack <= request_synced;
-      config_need <= 1'b0;
-      cfg_scramble <= snapshot_scramble;
-      cfg_step <= snapshot_step;
+    end else begin
+      count_last <= count_synced;
+      if (!steady) begin
+        steady_run <= '0;
+      end else if (steady_run != 2'd3) begin
+        steady_run <= steady_run + 2'd1;
+      end
+      if (steady) begin
+        sample <= {scramble, track_step};
+        sample_last <= sample;
+      end
+      if (steady && (steady_run == 2'd3) && (sample == sample_last)) begin
+        {cfg_scramble, cfg_step} <= sample_last;
+      end
     end
   end
 
   // Count events in Gray code for the bus clock
   // One bit changes per event, so the bus side can read the count through a synchronizer per bit at any
-  // moment, and catches up on up to three events of a kind while hclk is stopped.
+  // moment, and catches up on every event after an hclk stop.
   assign event_now[SLOT_DONE] = release_now && !slot_skipped;
   assign event_now[SLOT_SKIPPED] = release_now && slot_skipped;
   assign event_now[ESTIMATE_DISCARDED] = gate_open && estimate_discarded;
 
   for (genvar e = 0; e < 3; e++) begin : g_event
-    logic [1:0] count;
-    logic [1:0] count_next;
+    logic [15:0] count;
+    logic [15:0] count_next;
 
-    assign count_next = count + 2'd1;
+    assign count_next = count + 16'd1;
 
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
-      if (!core_reset_n) begin
+    always_ff @(posedge core_clk or negedge count_reset_n) begin
+      if (!count_reset_n) begin
         count <= '0;
         event_gray[e] <= '0;
       end else if (event_now[e]) begin
         count <= count_next;
-        event_gray[e] <= count_next ^ {1'b0, count_next[1]};
+        event_gray[e] <= count_next ^ {1'b0, count_next[15:1]};
       end
     end
   end

@@ -44,9 +44,7 @@ module jd_rx_front (
     end
   end
 
-  // Hold off strobes after reset
-  // The buffer-full synchronizers in the writer need two edges after release to show the core's state,
-  // so strobes on the first four edges after rx_rst_n rises are ignored.
+  // Ignore strobes on the first four edges after rx_rst_n rises
   always_ff @(posedge rx_clk or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
       startup_count <= '0;

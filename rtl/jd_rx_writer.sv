@@ -2,14 +2,17 @@
 module jd_rx_writer (
   input  logic        rx_clk,
   input  logic        rx_reset_n,
+  input  logic        core_rst_n,
+  input  logic        hresetn,
+  input  logic        test_mode,
   input  logic        chip_valid,
   input  logic [15:0] chip_data,
   input  logic        strobe,
   input  logic [7:0]  strobe_slot,
-  input  logic [1:0]  buffer_full,
-  output logic [1:0]  buffer_written,
+  input  logic [1:0]  free_toggle,
+  output logic [1:0]  fill_toggle,
   output logic [7:0]  buffer_tag [2],
-  output logic        drop_event,
+  output logic [15:0] drop_gray,
   output logic [1:0]  write_enable,
   output logic [3:0]  write_mask,
   output logic [8:0]  write_address,
@@ -18,7 +21,12 @@ module jd_rx_writer (
 
   localparam logic [9:0] LAST_CHIP = 10'd863;
 
-  logic [1:0] full_synced;
+  logic owner_synced_n;
+  logic owner_reset_n;
+  logic count_synced_n;
+  logic count_reset_n;
+  logic [1:0] free_synced;
+  logic [1:0] held;
   logic [1:0] buffer_free;
   logic active;
   logic buffer;
@@ -28,25 +36,49 @@ module jd_rx_writer (
   logic last_buffer;
   logic [1:0] closing;
   logic drop;
-  logic [1:0] drop_pending;
-  logic drop_rise;
+  logic [15:0] drop_count;
+  logic [15:0] drop_count_next;
 
-  // Synchronize buffer ownership from the core
-  // Reset to held, so that a buffer counts as free only once the core's level has arrived.
-  for (genvar b = 0; b < 2; b++) begin : g_full_sync
-    jd_sync #(.RESET_VALUE(1'b1)) u_full_sync (
+  // Synchronize the core reset for buffer ownership
+  // Ownership follows the core, so that an rx reset keeps every complete slot and a core reset frees
+  // both buffers even while core_clk or rx_clk is stopped.
+  jd_sync #(.RESET_VALUE(1'b0)) u_owner_reset_sync (
+    .clk   (rx_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (owner_synced_n)
+  );
+
+  assign owner_reset_n = test_mode ? core_rst_n : owner_synced_n;
+
+  // Synchronize the bus reset for the drop count
+  // The count is cleared with the SLOTS_DROPPED register, so an rx reset never loses a drop.
+  jd_sync #(.RESET_VALUE(1'b0)) u_count_reset_sync (
+    .clk   (rx_clk),
+    .rst_n (hresetn),
+    .d     (1'b1),
+    .q     (count_synced_n)
+  );
+
+  assign count_reset_n = test_mode ? hresetn : count_synced_n;
+
+  // Synchronize the core's release toggles
+  for (genvar b = 0; b < 2; b++) begin : g_free_sync
+    jd_sync #(.RESET_VALUE(1'b0)) u_free_sync (
       .clk   (rx_clk),
-      .rst_n (rx_reset_n),
-      .d     (buffer_full[b]),
-      .q     (full_synced[b])
+      .rst_n (owner_reset_n),
+      .d     (free_toggle[b]),
+      .q     (free_synced[b])
     );
   end
 
   // Find a free buffer
-  // A buffer whose last chip is still on its way into the macro is not free.
+  // A buffer is held from its fill toggle until the core's release toggle matches it. A buffer whose
+  // last chip is still on its way into the macro is not free either.
+  assign held = fill_toggle ^ free_synced;
   assign closing[0] = (|last_write) && !last_buffer;
   assign closing[1] = (|last_write) && last_buffer;
-  assign buffer_free = ~buffer_written & ~full_synced & ~closing;
+  assign buffer_free = ~held & ~closing;
   assign take_chip = active && chip_valid && !strobe;
   assign drop = strobe && !active && (buffer_free == 2'b00);
 
@@ -71,11 +103,10 @@ module jd_rx_writer (
   end
 
   // Hold the slot number of each buffer
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
-      buffer_tag[0] <= '0;
-      buffer_tag[1] <= '0;
-    end else if (strobe && !active && (buffer_free != 2'b00)) begin
+  // No reset, so that neither an rx reset nor a core reset changes the number of a held slot or of
+  // the slot being written. A number is read only after its buffer's fill toggle.
+  always_ff @(posedge rx_clk) begin
+    if (strobe && !active && (buffer_free != 2'b00)) begin
       buffer_tag[!buffer_free[0]] <= strobe_slot;
     end else if (strobe && active) begin
       buffer_tag[buffer] <= strobe_slot;
@@ -98,9 +129,9 @@ module jd_rx_writer (
     end
   end
 
-  // Raise written once the last chip is in the macro
+  // Follow the last chip into the macro
   // The macro takes the write one edge after the port registers and writes it at the falling edge,
-  // so written rises one edge later still.
+  // so the fill toggle follows one edge later still.
   always_ff @(posedge rx_clk or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
       last_write <= '0;
@@ -113,40 +144,29 @@ module jd_rx_writer (
     end
   end
 
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
-      buffer_written <= '0;
+  // Toggle fill once the last chip is in the macro
+  always_ff @(posedge rx_clk or negedge owner_reset_n) begin
+    if (!owner_reset_n) begin
+      fill_toggle <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (full_synced[b]) begin
-          buffer_written[b] <= 1'b0;
-        end else if (last_write[1] && (last_buffer == b[0])) begin
-          buffer_written[b] <= 1'b1;
+        if (last_write[1] && (last_buffer == b[0])) begin
+          fill_toggle[b] <= !fill_toggle[b];
         end
       end
     end
   end
 
-  assign drop_rise = !drop_event && (drop_pending != 2'd0) && !(strobe && !drop);
+  // Count drops in Gray code for the bus clock
+  assign drop_count_next = drop_count + 16'd1;
 
-  // Signal drops as a level that rises once per drop
-  // The level stays high until the next strobe, so a short hclk stop loses no drop. A drop that follows
-  // a drop first lowers it for one cycle. A receive reset only lowers the level, so it never adds a count.
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
-      drop_event <= 1'b0;
-      drop_pending <= '0;
-    end else begin
-      if (strobe && !drop) begin
-        drop_event <= 1'b0;
-      end else if (drop_pending != 2'd0) begin
-        drop_event <= !drop_event;
-      end
-      if (drop && !drop_rise && (drop_pending != 2'd3)) begin
-        drop_pending <= drop_pending + 2'd1;
-      end else if (!drop && drop_rise) begin
-        drop_pending <= drop_pending - 2'd1;
-      end
+  always_ff @(posedge rx_clk or negedge count_reset_n) begin
+    if (!count_reset_n) begin
+      drop_count <= '0;
+      drop_gray <= '0;
+    end else if (drop) begin
+      drop_count <= drop_count_next;
+      drop_gray <= drop_count_next ^ {1'b0, drop_count_next[15:1]};
     end
   end
 

@@ -51,9 +51,9 @@ module nagoya_jd (
   logic [15:0] chip_data;
   logic        strobe;
   logic [7:0]  strobe_slot;
-  logic [1:0]  buffer_written;
+  logic [1:0]  fill_toggle;
   logic [7:0]  buffer_tag [2];
-  logic        drop_event;
+  logic [15:0] drop_gray;
   logic [1:0]  write_enable;
   logic [3:0]  write_mask;
   logic [8:0]  write_address;
@@ -63,7 +63,7 @@ module nagoya_jd (
   logic        core_reset_n;
   logic        engine_clk;
   logic        gate_open;
-  logic [1:0]  buffer_full;
+  logic [1:0]  free_toggle;
   logic        slot_valid;
   logic        slot_buffer;
   logic [7:0]  slot_number;
@@ -73,11 +73,9 @@ module nagoya_jd (
   logic        engine_idle;
   logic        engine_paused;
   logic        halt;
-  logic        snapshot_ack;
-  logic        config_need;
   logic [15:0] cfg_scramble;
   logic [7:0]  cfg_step;
-  logic [1:0]  event_gray [3];
+  logic [15:0] event_gray [3];
   logic        halted;
   logic        est_word_valid;
   logic        est_word_first;
@@ -93,9 +91,9 @@ module nagoya_jd (
 
   // Bus domain
   logic        halt_request;
-  logic        snapshot_request;
-  logic [15:0] snapshot_scramble;
-  logic [7:0]  snapshot_step;
+  logic [1:0]  write_count;
+  logic [15:0] scramble;
+  logic [7:0]  track_step;
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;
@@ -118,14 +116,17 @@ module nagoya_jd (
   jd_rx_writer u_rx_writer (
     .rx_clk         (rx_clk),
     .rx_reset_n     (rx_reset_n),
+    .core_rst_n     (core_rst_n),
+    .hresetn        (hresetn),
+    .test_mode      (test_mode),
     .chip_valid     (chip_valid),
     .chip_data      (chip_data),
     .strobe         (strobe),
     .strobe_slot    (strobe_slot),
-    .buffer_full    (buffer_full),
-    .buffer_written (buffer_written),
+    .free_toggle    (free_toggle),
+    .fill_toggle    (fill_toggle),
     .buffer_tag     (buffer_tag),
-    .drop_event     (drop_event),
+    .drop_gray      (drop_gray),
     .write_enable   (write_enable),
     .write_mask     (write_mask),
     .write_address  (write_address),
@@ -182,28 +183,27 @@ module nagoya_jd (
     .hresp             (hresp),
     .irq               (irq),
     .halt_request      (halt_request),
-    .snapshot_request  (snapshot_request),
-    .snapshot_scramble (snapshot_scramble),
-    .snapshot_step     (snapshot_step),
-    .snapshot_ack      (snapshot_ack),
-    .config_need       (config_need),
+    .write_count       (write_count),
+    .scramble          (scramble),
+    .track_step        (track_step),
     .event_gray        (event_gray),
     .gate_open         (gate_open),
     .halted            (halted),
-    .drop_event        (drop_event)
+    .drop_gray         (drop_gray)
   );
 
   // Core clock and reset control
   jd_clock_control u_clock_control (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
+    .hresetn            (hresetn),
     .test_mode          (test_mode),
     .core_reset_n       (core_reset_n),
     .engine_clk         (engine_clk),
     .gate_open          (gate_open),
-    .buffer_written     (buffer_written),
+    .fill_toggle        (fill_toggle),
     .buffer_tag         (buffer_tag),
-    .buffer_full        (buffer_full),
+    .free_toggle        (free_toggle),
     .slot_valid         (slot_valid),
     .slot_buffer        (slot_buffer),
     .slot_number        (slot_number),
@@ -215,11 +215,9 @@ module nagoya_jd (
     .est_word_valid     (est_word_valid),
     .halt_request       (halt_request),
     .halt               (halt),
-    .snapshot_request   (snapshot_request),
-    .snapshot_scramble  (snapshot_scramble),
-    .snapshot_step      (snapshot_step),
-    .snapshot_ack       (snapshot_ack),
-    .config_need        (config_need),
+    .write_count        (write_count),
+    .scramble           (scramble),
+    .track_step         (track_step),
     .cfg_scramble       (cfg_scramble),
     .cfg_step           (cfg_step),
     .event_gray         (event_gray),

@@ -69,28 +69,28 @@ reason = "the slave has zero wait states and always answers OKAY, and these read
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_writer.buffer_written"]
-reason = "buffer-written levels, one two-flop synchronizer per receive buffer into the core"
+from = ["u_rx_writer.fill_toggle"]
+reason = "buffer fill toggles, one two-flop synchronizer per receive buffer into the core"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_writer.buffer_tag"]
-reason = "each buffer's slot number is held while its written level is high, and the core takes it only after the synchronized level"
+reason = "each buffer's slot number is written only while the buffer is free, and the core takes it only once the synchronized fill toggle marks the buffer pending"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_control.buffer_full"]
-reason = "buffer-full levels, owned by the core, one two-flop synchronizer per receive buffer into the receive side"
+from = ["u_clock_control.free_toggle"]
+reason = "buffer release toggles, one two-flop synchronizer per receive buffer into the receive side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.snapshot_request", "u_clock_control.snapshot_ack", "u_clock_control.config_need"]
-reason = "configuration snapshot request and acknowledge toggles and the configuration-need level"
+from = ["u_ahb_regs.write_count"]
+reason = "two-bit Gray count of SCRAMBLE and TRACK_STEP writes, one synchronizer per bit into the core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.snapshot_scramble", "u_ahb_regs.snapshot_step"]
-reason = "snapshot data are held while a request is open, and the core takes them only after the synchronized request"
+from = ["u_ahb_regs.scramble", "u_ahb_regs.track_step"]
+reason = "the core samples the registers only while the synchronized write count is steady, and loads a sample only after two samples agree over four steady edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,7 +100,12 @@ reason = "halt level, two-flop synchronizer into the clock control, reset by the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_control.event_gray", "u_clock_control.g_event[*].count"]
-reason = "slot-done, slot-skipped and estimate-discarded counts in two-bit Gray code, one synchronizer per bit; synthesis merges the code's upper bit with the count's, so that register is listed too"
+reason = "slot-done, slot-skipped and estimate-discarded counts in 16-bit Gray code, one synchronizer per bit; synthesis merges the code's upper bit with the count's, so that register is listed too"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_writer.drop_gray", "u_rx_writer.drop_count"]
+reason = "slot-dropped count in 16-bit Gray code, one synchronizer per bit into the bus side; synthesis merges the code's upper bit with the count's, so that register is listed too"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,12 +113,7 @@ from = ["u_clock_control.gate_open", "u_clock_control.halted"]
 reason = "status levels for the STATUS register"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_writer.drop_event"]
-reason = "slot-dropped toggle from the receive side to the bus side"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in each domain that it resets: core_rst_n in core_clk and, for buffer ownership, in rx_clk; hresetn in hclk and, for the event counts, in core_clk and rx_clk"
