@@ -237,7 +237,10 @@ module jd_clock_control (
   assign event_now[SLOT_SKIPPED] = release_now && slot_skipped;
   assign event_now[ESTIMATE_DISCARDED] = gate_open && estimate_discarded;
 
+  // An event passes one register first, because a core reset can end it at any moment and the count
+  // is not reset with it.
   for (genvar e = 0; e < 3; e++) begin : g_event
+    logic seen;
     logic [15:0] count;
     logic [15:0] count_next;
 
@@ -245,11 +248,15 @@ module jd_clock_control (
 
     always_ff @(posedge core_clk or negedge count_reset_n) begin
       if (!count_reset_n) begin
+        seen <= 1'b0;
         count <= '0;
         event_gray[e] <= '0;
-      end else if (event_now[e]) begin
-        count <= count_next;
-        event_gray[e] <= count_next ^ {1'b0, count_next[15:1]};
+      end else begin
+        seen <= event_now[e];
+        if (seen) begin
+          count <= count_next;
+          event_gray[e] <= count_next ^ {1'b0, count_next[15:1]};
+        end
       end
     end
   end

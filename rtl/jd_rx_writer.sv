@@ -27,15 +27,17 @@ module jd_rx_writer (
   logic count_reset_n;
   logic [1:0] free_synced;
   logic [1:0] held;
+  logic [1:0] held_seen;
   logic [1:0] buffer_free;
   logic active;
   logic buffer;
   logic [9:0] chip_count;
   logic take_chip;
-  logic [1:0] last_write;
+  logic [2:0] last_write;
   logic last_buffer;
   logic [1:0] closing;
   logic drop;
+  logic drop_seen;
   logic [15:0] drop_count;
   logic [15:0] drop_count_next;
 
@@ -73,12 +75,22 @@ module jd_rx_writer (
   end
 
   // Find a free buffer
-  // A buffer is held from its fill toggle until the core's release toggle matches it. A buffer whose
-  // last chip is still on its way into the macro is not free either.
+  // A buffer is held from its fill toggle until the core's release toggle matches it. The held levels
+  // pass one register, because a core reset changes them at any moment, and a buffer whose last chip is
+  // still on its way into the macro or into that register is not free either.
   assign held = fill_toggle ^ free_synced;
+
+  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
+    if (!rx_reset_n) begin
+      held_seen <= 2'b11;
+    end else begin
+      held_seen <= held;
+    end
+  end
+
   assign closing[0] = (|last_write) && !last_buffer;
   assign closing[1] = (|last_write) && last_buffer;
-  assign buffer_free = ~held & ~closing;
+  assign buffer_free = ~held_seen & ~closing;
   assign take_chip = active && chip_valid && !strobe;
   assign drop = strobe && !active && (buffer_free == 2'b00);
 
@@ -137,7 +149,7 @@ module jd_rx_writer (
       last_write <= '0;
       last_buffer <= 1'b0;
     end else begin
-      last_write <= {last_write[0], take_chip && (chip_count == LAST_CHIP)};
+      last_write <= {last_write[1:0], take_chip && (chip_count == LAST_CHIP)};
       if (take_chip) begin
         last_buffer <= buffer;
       end
@@ -158,15 +170,21 @@ module jd_rx_writer (
   end
 
   // Count drops in Gray code for the bus clock
+  // A drop passes one register first, because an rx or core reset can end it at any moment and the
+  // count is not reset with them.
   assign drop_count_next = drop_count + 16'd1;
 
   always_ff @(posedge rx_clk or negedge count_reset_n) begin
     if (!count_reset_n) begin
+      drop_seen <= 1'b0;
       drop_count <= '0;
       drop_gray <= '0;
-    end else if (drop) begin
-      drop_count <= drop_count_next;
-      drop_gray <= drop_count_next ^ {1'b0, drop_count_next[15:1]};
+    end else begin
+      drop_seen <= drop;
+      if (drop_seen) begin
+        drop_count <= drop_count_next;
+        drop_gray <= drop_count_next ^ {1'b0, drop_count_next[15:1]};
+      end
     end
   end
 
