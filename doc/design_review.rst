@@ -14,11 +14,13 @@ Runs named ``test=...`` are runs of the top-level testbench. The other checks
 are the clock-stop script, the insertion script and the floorplan check script,
 which measure what the sign-off command does not, and the reference model's
 report. The testbench results are those of the sign-off of the release run
-r61, which ran the twelve testbench runs on the present RTL with Verilator
-5.046. The clock-stop script passes on the present RTL and on the final netlist
-of r61. The insertion script and the sign-off, which gives the sign-off checks
-named here, ran on the routed layout of r61 (``make signoff`` from a clean
-checkout, both ECO rounds). With the project's pending list the sign-off of that
+r61, which ran the twelve testbench runs on the RTL of release 1.0 with
+Verilator 5.046. The clock-stop script passes on that RTL and on the final
+netlist of r61. The crossings were changed after release 1.0, and rows R7,
+R13, R14 and R16 stay open until a sign-off run of the changed RTL. The
+insertion script and the sign-off, which gives the sign-off checks named here,
+ran on the routed layout of r61 (``make signoff`` from a clean checkout, both
+ECO rounds). With the project's pending list the sign-off of that
 layout ends in SIGNOFF OPEN, with slack and electrical open.
 The floorplan check runs in every CI run on the placed
 design of the floorplan under the routed layout, and passed at commit 392568a.
@@ -73,9 +75,9 @@ The model figures come from the reference model's report.
    * - R7
      - The chip writer ran on core_clk behind an 8-word FIFO, so a core_clk stop of more than about 6 us during a slot lost chips.
      - serious
-     - The chip writer and port 0 of each receive buffer run on rx_clk. Buffer written and buffer full cross as levels. An rx reset frees only the buffer being written.
+     - The chip writer and port 0 of each receive buffer run on rx_clk. Buffer ownership crosses as a fill toggle and a release toggle per buffer, each read on the far side's own clock, so a completed slot or a released buffer needs no further edge of the other clock. An rx reset frees only the buffer being written.
      - test=clock_stop (core_clk stopped for more than 10 us in mid-slot, bit-exact) and the clock-stop script
-     - test=clock_stop passes, and the clock-stop script passes on the RTL and on the r61 final netlist
+     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, test=clock_stop passes, and the clock-stop script passes on the RTL and on the r61 final netlist.
    * - R8
      - Releasing rx_rst_n while rx_clk was stopped needed two rx_clk edges, so a strobe on the first chips after the restart was lost.
      - minor
@@ -109,15 +111,15 @@ The model figures come from the reference model's report.
    * - R13
      - The handshake that protected queued buffers was cleared by an rx reset, so the receive side took a buffer that was queued or in detection as free and overwrote it.
      - serious
-     - Ownership of a full buffer is held in the core domain. An rx reset clears only the receive side's written level and writer state.
+     - Buffer ownership is reset by the core reset alone, on the receive side through a synchronizer on rx_clk. An rx reset clears only the writer's state, so every complete slot is kept, whatever core_clk does.
      - test=reset_each, test=reset_all
-     - both pass
+     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, both pass.
    * - R14
      - The reset of one domain cleared the near flops of a crossing in another domain asynchronously, while that domain's logic was running on them, which could corrupt a transfer or leave a handshake one-sided.
      - serious
-     - Every flop is reset only by its own domain's reset, and every crossing protocol returns to idle by itself after either side is reset.
+     - Every flop is reset by its own domain's reset, except the receive side's buffer ownership (core reset) and the event counts in the core and receive domains (hclk reset), which take that reset through a synchronizer on their own clock, so both ends of those crossings are cleared together. The writer's held levels, each drop and each core event pass one register into the reset domain that uses them, because the other reset can change them at any moment. Every crossing protocol returns to idle by itself after either side is reset.
      - test=reset_each, test=reset_all and the crossings check of the sign-off
-     - both pass, and the crossings check of the r61 sign-off passes (63 crossings, none unlisted, structure only)
+     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, both pass, and the crossings check of the r61 sign-off passes (63 crossings, none unlisted, structure only).
    * - R15
      - A valid/ready transfer between an ungated link and the gated engine could complete on one side only when the gate closed, so a word was lost or repeated.
      - serious
@@ -127,6 +129,6 @@ The model figures come from the reference model's report.
    * - R16
      - Detection waited for a configuration snapshot at slot start, so it stalled when hclk was stopped, or when the request was lost after a core reset.
      - serious
-     - The core keeps the last snapshot and uses it without waiting. The hclk side sends a snapshot after each write and whenever the core asks after its reset.
+     - The core keeps its configuration in ungated registers and uses it without waiting. It takes SCRAMBLE and TRACK_STEP from the registers whenever their write count has been still for four core_clk edges and two samples agree, with no handshake, so it follows the registers whether hclk runs or not.
      - test=config, test=reset_each, test=reset_all, test=clock_stop
-     - all pass
+     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, all pass.

@@ -128,9 +128,11 @@ Resets
 
 Each clock domain has its own active-low reset. A reset asserts
 asynchronously, so the clock may run or be stopped while it is low, and it is
-released through a two-flop synchronizer in its own domain. You can drive the
-resets from any source without synchronizing them, in any order, alone or
-together.
+released through a two-flop synchronizer in its own domain. core_rst_n also
+clears buffer ownership on the receive side through a synchronizer on rx_clk,
+and hresetn clears the event counts on the core and receive sides through
+synchronizers on core_clk and rx_clk. You can drive the resets from any source
+without synchronizing them, in any order, alone or together.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -170,11 +172,11 @@ est_ready and soft_valid are low during a core reset.
    * - reset
      - effect
    * - core_rst_n
-     - The slot in detection and every queued slot are lost, and both receive buffers are freed. A soft frame in progress stops, so the demapper must drop a frame that ends early. A partial estimate frame is lost, and the link discards words until the next est_first. The core asks the bus side for a new configuration snapshot, and the halt level is synchronized again.
+     - The slot in detection and every queued slot are lost, and both receive buffers are freed at once, even with core_clk or rx_clk stopped. A slot being written goes on and is queued when it completes, unless it completes while core_rst_n is low or at one of the first two rising rx_clk edges after it rises. A soft frame in progress stops, so the demapper must drop a frame that ends early. A partial estimate frame, a whole frame held ahead of its slot and any words in the link are lost, and the link discards words until the next est_first. The core takes SCRAMBLE and TRACK_STEP again within 7 core_clk cycles after the reset ends, with or without hclk, and the halt level is synchronized again. No event count is added or lost.
    * - rx_rst_n
-     - The slot being written is abandoned and only its buffer is freed. A slot that is queued or in detection is kept.
+     - The slot being written is abandoned and only its buffer is freed. Every complete slot is kept, whatever core_clk does (interface specification, section rx reset). No drop count is added or lost.
    * - hresetn
-     - Every register returns to its reset value, so CTRL (and with it a halt), the counters, IRQ_STATUS and irq are cleared. Detection and both links go on. Write SCRAMBLE and TRACK_STEP again after every hclk reset, because the block sends their reset values (zero) to the core.
+     - Every register returns to its reset value, so CTRL (and with it a halt), the counters, IRQ_STATUS and irq are cleared, together with the counts on their way to the counters. Detection and both links go on. The core takes the reset values of SCRAMBLE and TRACK_STEP (zero) within 8 core_clk cycles, so write both again after every hclk reset.
 
 The testbench runs each reset alone in mid-traffic, and all three together at
 their minimum lengths (runs reset_each and reset_all). The hand-off timing
@@ -216,13 +218,13 @@ without losing or duplicating a chip or a symbol, under these rules.
      - what to observe
    * - core_clk
      - at any time
-     - Chips keep arriving on rx_clk and detection waits. Once both receive buffers are held, further slots are dropped and counted in SLOTS_DROPPED. No word moves on either link.
+     - Chips keep arriving on rx_clk and detection waits. A buffer that the core released before the stop is free for the next slot. Once both receive buffers are held, further slots are dropped and counted in SLOTS_DROPPED. No word moves on either link. SCRAMBLE and TRACK_STEP written during the stop reach the core within 7 core_clk cycles after the restart.
    * - rx_clk
      - between slots, or at any time
-     - Give at least 4 rising rx_clk edges after the edge that samples a slot's 864th chip before you stop the clock, so that the slot is queued. After a restart, give 4 rising edges before the next strobe. A partial slot goes on with the next chip after the restart.
+     - Give at least 4 rising rx_clk edges after the edge that samples a slot's 864th chip before you stop the clock, so that the slot is complete. After a restart, give 4 rising edges before the next strobe. A partial slot goes on with the next chip after the restart, and a buffer that the core released during the stop is free.
    * - hclk
      - at any time
-     - Detection goes on with the last configuration and halt level. Events during the stop are counted when hclk restarts, up to 3 of each kind and one dropped slot.
+     - Detection goes on with the values in SCRAMBLE and TRACK_STEP and the last halt level. Every event during the stop is counted when hclk restarts, up to the 16-bit wrap of the counters.
 
 Every output of a stopped domain holds its value.
 

@@ -234,25 +234,31 @@ strobe cycle (rx_slot = 1), which carries the slot number in rx_data[7:0] and no
 chip, whatever rx_valid is. The 864 chips of the slot follow, one in each cycle
 with rx_valid = 1 and rx_slot = 0. Gaps between chips are allowed.
 
+A slot is complete at the fourth rising edge of rx_clk after the edge that
+samples its 864th chip, so rx_clk must give at least 4 more rising edges before
+it stops. From that edge the slot is held for detection whatever core_clk does,
+and neither an rx reset nor an rx_clk stop loses it. The core queues it at the
+third or fourth rising core_clk edge after it completes, or at the third after
+core_clk restarts if core_clk is stopped. The two buffers are taken in the
+order their slots were written.
+
+A slot stays held until it has been skipped, or until 3 core_clk cycles after
+its last soft word has entered the output link (2 cycles for a slot with K = 0).
+The core_clk edge that releases the buffer is the last one that the release
+needs, so core_clk can stop right after it. A strobe sampled at the third
+rising rx_clk edge after the release, or later, is taken. A strobe sampled at
+the first or second edge may be taken or dropped, and either is correct.
+
 Chips beyond the 864th before the next strobe are ignored. A strobe before the
 864th chip abandons the partial slot and starts a new slot, with the new number,
 in the same buffer. A strobe while both buffers are held drops that slot. Its
-chips are then ignored, and SLOTS_DROPPED counts it. A strobe that meets the
-release of a buffer by the core may be taken or dropped, and either is
-correct.
-
-A slot is queued for detection once its 864th chip has been written. The
-receive side needs 4 rising edges of rx_clk after the edge that samples the
-864th chip to raise the slot's written level, so rx_clk must give at least 4
-more rising edges before it stops. A slot is held by the core from then until
-it has been detected or skipped. The two buffers are taken in the order their
-slots were written.
+chips are then ignored, and SLOTS_DROPPED counts it. Every dropped strobe is
+counted, also on consecutive rx_clk cycles.
 
 After rx_rst_n rises, strobes sampled at the first 4 rising edges of rx_clk are
 ignored, and a strobe sampled at the fifth edge or later is taken. After rx_clk
-restarts from a stop, give it 4 cycles before a strobe as well. A strobe sooner
-than that still sees the buffer states from before the stop and may drop a slot
-although the core released a buffer during the stop.
+restarts from a stop, give it 4 cycles before a strobe as well. A buffer that
+the core released during the stop is free for that strobe.
 
 
 Estimate link
@@ -288,6 +294,8 @@ An estimate frame is 19 words, and est_first is 1 on word 0 only.
      - 15:0
      - Q of tap l, signed
 
+Bits that the table does not name are ignored.
+
 Taps are the channel taps in chip LSBs per unit symbol component, times
 2,048. The noise variance is the chip noise variance per component in LSB²,
 times 8. Both factors follow from the shift constants given in the nagoya_jd
@@ -295,9 +303,9 @@ specification (section Formats).
 
 The block holds one whole frame ahead of the slot that uses it, and two more
 words wait in the link. est_ready falls when both are full and rises again when
-the held frame is used or discarded. It can also fall for a few cycles while
-the engine parks a tap word, so the estimator must follow est_ready on every
-word.
+the held frame is used or discarded. It also falls while the engine parks a tap
+word in its symbol memory, for at most 10 core_clk cycles at a time while halt
+is clear, so the estimator must follow est_ready on every word.
 
 Words before the first est_first after a core reset are discarded, and so are
 words after the 19th word of a frame that are not marked est_first. A word
@@ -454,9 +462,31 @@ haddr[11:2], and every write writes the whole word whatever hsize is.
      - 0
      - writes ignored
 
-Unused bits read 0. The counters wrap and are cleared by hresetn only. Each
-event sets its IRQ_STATUS bit and adds one to its counter. irq is the
-registered OR of IRQ_STATUS and IRQ_ENABLE.
+Unused bits read 0. The counters wrap at 16 bits and are cleared by hresetn
+only. Every event sets its IRQ_STATUS bit and adds one to its counter, so no
+event is lost in a clock stop or in a core or rx reset. irq is 1 while a bit is
+set in both IRQ_STATUS and IRQ_ENABLE. It comes from a flop that changes at the
+same hclk edge as those registers.
+
+Each event is counted first in its own clock domain, at the edge that the
+table below gives. Its counter, its IRQ_STATUS bit and irq change at the third
+rising hclk edge after that edge, or at the fourth when the first hclk edge
+comes too close to it. If hclk is stopped, they change at the third rising hclk
+edge after it restarts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted in its own domain at
+   * - slot done (bit 0)
+     - the core_clk edge after the one that releases the slot (Receive stream)
+   * - slot dropped (bit 1)
+     - the third rising rx_clk edge after the edge that samples its strobe
+   * - slot skipped (bit 2)
+     - the core_clk edge after the one that releases the slot
+   * - estimate discarded (bit 3)
+     - the core_clk edge after the one that discards the frame
 
 A read returns the value that the register takes at the edge that samples the
 read's address phase. A read that follows a write to the same register
@@ -464,11 +494,20 @@ therefore returns the new value, and a read of a counter or of IRQ_STATUS in
 the cycle of an event includes that event. When a write to IRQ_STATUS and an
 event of the same bit meet in one cycle, the event wins and the bit stays set.
 
-SCRAMBLE and TRACK_STEP reach the core as one snapshot. A slot uses the
-snapshot that the core holds when its estimate has matched and detection
-starts. A write close to that moment takes effect in that slot or in the next,
-and either is correct. A second write while a snapshot is on its way is sent in
-the next snapshot.
+The core takes SCRAMBLE and TRACK_STEP straight from the registers, whether
+hclk runs or not. A write reaches the core at the seventh or eighth rising
+core_clk edge after the hclk edge of its data phase, unless another write to
+either register follows before then, in which case the later write sets the
+time. A write made while core_clk is stopped reaches the core within 7 core_clk
+cycles after the restart. The core never holds a value that the two registers
+did not hold together.
+
+A slot uses the configuration that the core holds when its estimate has matched
+and detection starts. A write close to that moment takes effect in that slot or
+in the next, and either is correct. A slot that starts between a write of
+SCRAMBLE and a write of TRACK_STEP can use the new value of one with the old
+value of the other, so change both while the engine is idle or halted if they
+must change together.
 
 STATUS is read through synchronizers, so it lags the core by about two hclk
 cycles.
@@ -491,7 +530,7 @@ engine, and either is correct.
 If halt is set while an estimate frame arrives, the words that the engine
 takes before it stops are kept, and the rest wait in the link with est_ready
 low until halt is cleared. No word is lost or repeated. Soft words already in
-the link still leave while the engine is halted.
+the link, at most two, still leave while the engine is halted.
 
 
 Engine clock and restart
@@ -506,6 +545,9 @@ registered in the core domain. For a cleared halt, it is the edge at which the
 output of the halt synchronizer falls. The first full pulse of the engine clock
 follows within 4 core_clk cycles of the request. The gate is latch-based, so
 no pulse is ever truncated, when it opens or when it closes.
+
+A slot taken for detection keeps the engine clock running while it waits for
+its estimate, so STATUS reads gate_open 1 and halted 0.
 
 
 Resets
@@ -546,34 +588,37 @@ A core reset alone does the following.
 * est_ready and soft_valid are low during the reset. est_ready rises at the
   first core_clk edge after the reset ends.
 * A slot in detection and every queued slot are lost, and both receive buffers
-  are freed. Nothing is counted for them.
+  are freed at once, even while core_clk or rx_clk is stopped. Nothing is
+  counted for them.
+* A slot being written goes on and is queued when it completes. A slot that
+  completes while core_rst_n is low, or at one of the first two rising rx_clk
+  edges after it rises, is lost instead and its buffer freed.
 * A soft frame in progress stops. The next frame starts with soft_first, so the
   demapper must drop a frame that ends early.
-* A partial estimate frame and any words in the link are lost. The link then
-  discards words until the next est_first.
-* The core's configuration snapshot is set to zero and the core asks the hclk
-  side for a new one, which arrives within a few cycles while hclk runs. A
-  slot that is taken before it arrives is detected with scrambling code 0 and
-  tracking off.
-* The reset adds no count. Events in the core between the reset and the arrival
-  of the new configuration snapshot at the hclk side are not counted.
+* A partial estimate frame, a whole frame held ahead of its slot and any words
+  in the link are lost. The link then discards words until the next est_first.
+* The core's configuration is zero during the reset. The core takes SCRAMBLE
+  and TRACK_STEP within 7 core_clk cycles after the reset ends, whether hclk
+  runs or not, and no slot can start detection that early, because its whole
+  estimate frame must arrive first.
+* The reset neither adds nor loses a count, so every event made before it is
+  counted, also while hclk is stopped.
 * The halt level is synchronized again from CTRL.
 
-A slot whose written level rises within a core reset may be queued or lost, and
-either is correct. The tags of later slots and estimates stay in step, because
-the slot number comes with each strobe.
+The tags of later slots and estimates stay in step, because the slot number
+comes with each strobe.
 
 rx reset
 --------
 
-An rx reset alone abandons the slot being written and frees only its buffer. A
-slot that is queued or in detection is kept. The stream is ignored during the
-reset and for 4 rx_clk cycles after it. Drop events not yet passed to the hclk
-side are lost, and the reset adds no count.
+An rx reset alone abandons the slot being written and frees only its buffer.
+Every complete slot is kept, whatever core_clk does. A slot is kept if
+rx_rst_n falls after the fourth rising rx_clk edge after the edge that samples
+its 864th chip, and abandoned if rx_rst_n falls before that edge. If the two
+coincide, the slot may be kept or abandoned, and either is correct.
 
-The core queues a slot once it has seen its written level for 4 core_clk
-cycles. A slot whose written level is cleared by an rx reset about that time
-may be queued or lost, and either is correct.
+The stream is ignored during the reset and for 4 rx_clk cycles after it. The
+reset neither adds nor loses a count.
 
 hclk reset
 ----------
@@ -582,17 +627,17 @@ An hclk reset alone sets every register to its reset value, so it clears CTRL
 (which releases a halt), the counters, IRQ_STATUS and irq. Detection and both
 links go on.
 
-The hclk side sends one snapshot of the reset values as soon as the reset
-ends, so the core's configuration then matches the registers (SCRAMBLE and
-TRACK_STEP both zero). Until that snapshot arrives, about 6 hclk and 4 core_clk
-cycles, the core keeps its last configuration, and if hresetn falls just as a
-snapshot is being captured it can hold a mix of the old and the reset values. A
-slot that starts detection inside that window uses that configuration. Write
-SCRAMBLE and TRACK_STEP after every hclk reset to set the values for later
-slots.
+SCRAMBLE and TRACK_STEP are zero from the moment hresetn falls, and the core
+takes the zero values within 8 core_clk cycles, or within 7 cycles after
+core_clk restarts if it is stopped. A slot that starts detection before then
+uses the old configuration, never a mix of old and zero values. Write SCRAMBLE
+and TRACK_STEP after every hclk reset to set the values for later slots.
 
-An event that reaches the hclk side within 4 hclk cycles after the reset ends
-is not counted.
+The counts on their way to the counters are cleared with them, so the counters
+start again from zero. An event is not counted if the edge that the table in
+section Registers gives for it falls while hresetn is low or is one of the first
+two rising edges of its own clock after hresetn rises (rx_clk for a drop,
+core_clk for the other events). Every later event is counted.
 
 The hclk reset ends on the second rising edge of hclk after hresetn rises. The
 bus must not select the block before then. A transfer whose address phase is
@@ -612,13 +657,13 @@ Clock stops
      - behaviour
    * - core_clk
      - at any time, for any length
-     - Chips keep being written on rx_clk, so no chip is lost and detection is only delayed. Once both buffers are held, further slots are dropped and counted. No word moves on either link. The hclk side keeps working, and configuration and halt changes reach the core after the restart. STATUS shows the last state.
+     - Chips keep being written on rx_clk, so no chip is lost and detection is only delayed. Buffers that the core released before the stop are free for the next slots. Once both buffers are held, further slots are dropped and counted. No word moves on either link. The hclk side keeps working. Halt changes reach the core after the restart, and SCRAMBLE and TRACK_STEP within 7 core_clk cycles of it. STATUS shows the last state.
    * - rx_clk
      - between slots, or at any time
      - A partial slot goes on with the next chip after the restart. Give 4 rx_clk edges after the 864th chip before stopping, and 4 cycles after a restart before a strobe.
    * - hclk
      - at any time, for any length
-     - Detection goes on with the last configuration snapshot and halt level. When hclk restarts, the slots done, skipped and estimates discarded during the stop are counted, up to 3 of each kind, and at most one dropped slot is counted. After a core reset during the stop, slots are detected with the reset configuration until hclk runs again.
+     - Detection goes on with the values in SCRAMBLE and TRACK_STEP, also after a core reset during the stop, and with the last halt level. The counters and IRQ_STATUS take every event of the stop at the third rising hclk edge after the restart, up to the 16-bit wrap of the counters.
 
 Every output of a stopped domain holds its value.
 

@@ -269,7 +269,9 @@ Units
 clock. SRAMs, the clock gate and synchronizers sit behind the wrappers
 ``jd_sram_512x32``, ``jd_sram_256x32``, ``jd_clock_gate`` (around
 ``sky130_fd_sc_hd__sdlclkp_4``) and ``jd_sync``. Every flop has an
-asynchronous active-low reset from its own domain.
+asynchronous active-low reset, from its own domain except where a crossing
+needs another domain's reset (section Crossings), and the receive side's slot
+numbers have none.
 
 Each MAC lane has four 40-bit complex accumulators, takes one product a cycle
 (``a * b`` or ``a * conj(b)``, optionally negated) and shows the new
@@ -659,52 +661,63 @@ Nothing else crosses between the domains.
    * - crossing
      - from, to
      - scheme
-   * - buffer written (level per buffer, slot number held stable)
+   * - fill toggle (one per buffer, slot number held stable while the buffer is held)
      - rx to core
-     - two-flop synchronizer per level, the slot number qualified by it
-   * - buffer full (level per buffer, owned by the core)
+     - two-flop synchronizer per toggle, the slot number qualified by it
+   * - release toggle (one per buffer)
      - core to rx
-     - two-flop synchronizer per level
-   * - configuration snapshot (scrambling code, tracker step)
+     - two-flop synchronizer per toggle
+   * - configuration write count (2-bit Gray)
      - hclk to core
-     - toggle request and acknowledge with held data
-   * - configuration need (level)
-     - core to hclk
-     - two-flop synchronizer
-   * - snapshot acknowledge (toggle)
-     - core to hclk
-     - two-flop synchronizer
+     - two-flop synchronizer per bit
+   * - scrambling code and tracker step (registers)
+     - hclk to core
+     - sampled while the synchronized write count is still, taken when two samples agree
    * - halt (level)
      - hclk to core
      - two-flop synchronizer, reset by the core reset only
-   * - slot done, slot skipped, estimate discarded (2-bit Gray count per kind)
+   * - slot done, slot skipped, estimate discarded (16-bit Gray count per kind)
      - core to hclk
-     - two-flop synchronizer per bit, differences counted in hclk
+     - two-flop synchronizer per bit, read as the counter
+   * - slot dropped (16-bit Gray count)
+     - rx to hclk
+     - two-flop synchronizer per bit, read as the counter
    * - gate_open, halted (levels)
      - core to hclk
      - two-flop synchronizer
-   * - slot dropped (event level)
-     - rx to hclk
-     - two-flop synchronizer, rising edges counted in hclk
    * - each reset
      - its pin to its own domain
      - reset synchronizer
+   * - core reset, for buffer ownership
+     - its pin to rx
+     - reset synchronizer on rx_clk
+   * - hclk reset, for the event counts
+     - its pin to core and rx
+     - reset synchronizers on core_clk and on rx_clk
 
-No flop is reset by another domain's reset. The near end of a crossing is reset
-by its own domain, and every protocol above returns to idle by itself after
-either side has been reset.
+Two resets act beyond their own domain, each through a reset synchronizer on
+the clock of the flops that it clears, so that both ends of a crossing are
+cleared together. The core reset clears the fill toggles and the receive side's
+copies of the release toggles (Buffer ownership). The hclk reset clears the
+event counts in the core and receive domains, together with the counters that
+read them. The receive side's slot numbers have no reset (Buffer ownership).
+Every other flop is reset by its own domain's reset, and every
+protocol above returns to idle by itself after either side has been reset.
 
-The core counts each kind of event in a 2-bit Gray code, so one bit changes
-per event and the hclk side can read the count through a synchronizer on each
-bit at any time. It adds the difference to its counter, which catches up on up
-to 3 events of a kind that happen while hclk is stopped. A core reset clears
-the counts and raises the configuration need at the same time, and the hclk
-side stops counting while the synchronized need is high, so the reset adds no
-count. The slot-dropped level rises once per drop and stays high until the next
-drop, before which it falls for one rx_clk cycle. An rx reset only lowers it,
-so it adds no count either. For 4 hclk cycles after its own reset the hclk side
-only follows the counts and the level, so nothing that happened before is
-counted.
+Each kind of event is counted in a 16-bit Gray code in the domain that makes
+it, so one bit changes per event and the hclk side can read the count through
+a synchronizer on each bit at any time. Each event, and each drop, first
+passes a register in the count's reset domain, because a core or rx reset can
+end it at any moment and the count is not reset with it. A drop is therefore
+counted at the second rx_clk edge after its strobe reaches the writer, also on
+consecutive rx_clk cycles, and a core event at the core_clk edge after the one
+that makes it. The
+counter register is the synchronized count in binary, and an IRQ_STATUS bit is
+set at the hclk edge after its synchronized count changes. An hclk stop of any
+length therefore loses no event up to the 16-bit wrap, and a core or rx reset,
+which does not touch the counts, neither adds nor loses one. Events made while
+the hclk reset is on its way into their domain are not counted, because their
+count is then held at zero.
 
 Buffer ownership
 ----------------
@@ -713,48 +726,73 @@ The receive buffers are the crossing for chips. Port 0 is written on rx_clk and
 port 1 is read on the gated core clock, so a core_clk stop of any length loses
 no chip and only delays detection.
 
-On the receive side, ``written[b]`` is set when chip 863 of a slot has been
-written into buffer ``b``, and the slot number is held stable while it is 1. It
-clears when the receive side sees the synchronized ``full[b]``. The core takes
-the slot number on the first edge at which it sees the synchronized
-``written[b]`` high, and queues the slot and sets ``full[b]`` only if the level
-is still high 3 edges later. A level cut short by an rx reset therefore never
-queues a number that was sampled while the reset cleared it. The slot stays
-queued until the engine releases the buffer (slot done or skipped), and
-``full[b]`` clears once the slot has been released and the written level has
-fallen. The receive side treats a buffer as free when both ``written[b]`` and
-the synchronized ``full[b]`` are 0, and it takes ``full`` as 1 for the first
-edges after its own reset, until the core's level has arrived.
+Each buffer ``b`` has two toggles. The receive side flips ``fill_toggle[b]``
+two rx_clk edges after the writer takes chip 863 of a slot into buffer ``b``,
+once the chip is in the macro. The core flips ``free_toggle[b]`` at the
+core_clk edge that releases the slot (done or skipped). The buffer is held
+while the two differ. The receive side compares its own fill toggle with its
+synchronized copy of the release toggle and writes no held buffer. The core
+compares its synchronized copy of the fill toggle with its own release toggle
+and queues the buffer, with its slot number, at the first core_clk edge at
+which they differ. The number is stable by then, because the buffer is held.
 
-Ownership of a full buffer therefore stays in the core. An rx reset clears
-``written`` and the writer's state, so it frees only the buffer being written.
-A core reset clears ``full``, so it frees both. The core also keeps which full
-buffer was written first, and the engine takes that one.
+Each side reads the other's toggle on its own clock only, so a completed slot
+reaches the core with no further rx_clk edge, and a release reaches the
+receive side on three rx_clk edges with no further core_clk edge. Either clock
+can therefore stop right after its own toggle. The third edge is a register
+on the held level in the writer's own reset domain, because a core reset
+changes the level at any moment, and the writer keeps a buffer closed for one
+more edge after its last chip so that the buffer's new held level has passed
+that register.
 
-Configuration snapshot
-----------------------
+The toggles and the receive side's synchronizers are reset by the core reset
+alone, on the receive side through its own synchronizer on rx_clk. A core
+reset therefore frees both buffers at once, whether either clock runs. A slot
+being written goes on, unless its fill toggle would flip while that
+synchronizer still holds the reset, and then it is lost and its buffer stays
+free. An rx reset clears only the writer's state, so it abandons a slot whose
+fill toggle has not flipped and keeps every other. The slot numbers have no
+reset, so neither reset changes the number of a held slot or of the slot being
+written.
 
-The core keeps the last complete snapshot (scrambling code and tracker step) in
-ungated registers, and the engine takes it at slot start without waiting. A
-core reset sets it to zero and raises the configuration need level.
+The core also keeps which queued buffer was written first, and the engine takes
+that one. When both are queued at the same edge, the older slot number in
+wrapping order goes first.
 
-The hclk side takes a new snapshot into its held data registers and toggles its
-request when a configuration register has been written, or the synchronized
-need is 1, and the request equals the synchronized acknowledge. The data stay
-stable while a request is outstanding. For 3 cycles after its reset ends, the
-core only copies the synchronized request into its acknowledge, so that it
-cannot capture data that change under a stale request. After that, a request
-that differs from the acknowledge is captured, acknowledged and clears the
-need.
+Configuration
+-------------
+
+The core keeps the scrambling code and tracker step (``cfg_scramble``,
+``cfg_step``) in ungated registers, and the engine latches them at slot start
+without waiting. A core reset sets them to zero.
+
+The hclk side counts writes to SCRAMBLE and TRACK_STEP in a 2-bit Gray code,
+and the core synchronizes the count. While the synchronized count stays the
+same, the core samples both registers directly at every core_clk edge. Once the
+count has been still for four edges and two consecutive samples agree, it loads
+the older sample. A register changes at one hclk edge only, so two equal
+samples always hold a value that the registers held. The count and the compare
+together keep the core from loading a value caught while a register changed,
+also when the hclk reset clears the registers, which changes the count only if
+it was not zero.
+
+The core repeats this at every edge, so its configuration follows the registers
+at the seventh or eighth core_clk edge after a write, within 8 cycles after an
+hclk reset, and within 7 cycles after core_clk restarts or a core reset ends,
+whether hclk runs or not. Nothing is sent back to the hclk side, so this
+crossing has no handshake to hang.
 
 
 Resets and modes
 ================
 
 Each reset asserts asynchronously and releases through a two-flop synchronizer
-(``jd_sync`` with its input tied high) in its own domain's clock. A reset of one
-domain leaves the other domains running. What each reset alone does at the
-ports, and its minimum length, are given in the interface specification.
+(``jd_sync`` with its input tied high) in its own domain's clock. The core reset
+has a second synchronizer on rx_clk for buffer ownership, and the hclk reset
+has two more, on core_clk and on rx_clk, for the event counts (Crossings). A
+reset of one domain leaves the other domains running. What each reset alone
+does at the ports, and its minimum length, are given in the interface
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -1464,4 +1502,8 @@ The frozen RTL sets the outline as follows (run r12_place).
      - 2,350.14 x 2,556.80 um (aspect ratio 1.09)
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, and it is recorded with that reason in the run records.
+test, and it is recorded with that reason in the run records. After release
+1.0, port-level tests failed on the frozen RTL at the crossings between the
+clock domains, under clock stops and resets, so the freeze allowed the change
+to buffer ownership, the configuration crossing and the event counts that is
+described under Crossings.
