@@ -78,13 +78,13 @@
       "+test=backpressure",
       "+test=reset_each",
       "+test=reset_all +seed=1",
-      "+test=clock_stop",
+      "+test=clock_stop,cross_buffers",
       "+test=halt",
-      "+test=overrun",
+      "+test=overrun,cross_counts",
       "+test=tags",
       "+test=link_reset",
       "+test=registers",
-      "+test=config"
+      "+test=config,cross_config"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,12 @@ it. Every run builds from the same sources and is chosen with a plusarg, so
 you can repeat any run by hand with the command line that the sign-off command
 writes beside the run's log.
 
+A run can name several tests, separated by commas (``+test=config,cross_config``).
+Between two tests every domain is reset at its minimum length, as in
+``reset_all``, and the expected counters start again from zero. The sign-off
+command takes at most twelve runs, so each crossing test shares a run with the
+older test of the same subject.
+
 Testbench
 =========
 
@@ -109,6 +115,10 @@ The minimum cases of the interface specification are driven exactly.
 Runs
 ====
 
+The table gives each test. Three runs hold two tests each:
+``+test=clock_stop,cross_buffers``, ``+test=overrun,cross_counts`` and
+``+test=config,cross_config``. The other nine runs hold one test each.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 50 20
@@ -153,9 +163,9 @@ Runs
      - Five steps. In each, one slot is in detection or output at a random
        point and a second has just been received with part of its estimate
        sent. All three resets fall together at their minimum lengths, from 3
-       to 10 rx_clk cycles after that slot's last chip, across its written
-       and full handshake, with a SCRAMBLE write 0 to 4 hclk cycles before, in
-       its snapshot handshake. The second slot must never appear. After the
+       to 10 rx_clk cycles after that slot's last chip, across its fill
+       toggle, with a SCRAMBLE write 0 to 4 hclk cycles before, while the core
+       takes the registers. The second slot must never appear. After the
        resets one slot must be detected while another fills the second buffer
        and is skipped for a newer estimate, so both buffers are shown free,
        and the counters must read 1 done, 0 dropped, 1 or 2 skipped and 0
@@ -187,7 +197,7 @@ Runs
        skipped), tags wrapping through 255 and 0, a core reset with a slot
        queued and its estimate still to come, and three core resets 2.0, 3.2
        and 3.8 rx_clk cycles after a slot's last chip, before and while its
-       written level rises, with its estimate and the next slot's sent after
+       fill toggle flips, with its estimate and the next slot's sent after
        the reset. No slot may come out with another slot's estimate, and a
        third slot must then be taken into the second buffer (one skip, no
        drop).
@@ -214,6 +224,42 @@ Runs
        which the slots must use the written configuration again once hclk
        runs.
      - R16
+   * - ``+test=cross_buffers``
+     - Buffer ownership when clocks stop and resets fall between two clock
+       domains. With core_clk stopped, an rx reset of 6 rx_clk cycles falls 40
+       rx_clk edges after one complete slot, after two, and after a complete
+       slot and a partial one. Every complete slot must be detected once
+       core_clk runs again, and only the partial slot's buffer is freed, so the
+       next slot is taken and the one after it is dropped. Then two slots are
+       written in a core_clk stop, rx_clk stops 6 edges after the second slot's
+       864th chip, and core_clk runs until both slots are detected, or both are
+       skipped for a newer estimate, or a core reset frees both buffers.
+       core_clk then stops before rx_clk restarts, and the two slots sent 200
+       rx_clk cycles after the restart must both be taken and detected once
+       core_clk runs. The counters are checked after each step.
+     - crossing faults 1 and 2
+   * - ``+test=cross_config``
+     - The configuration that the core uses when core_clk or hclk is stopped.
+       SCRAMBLE and TRACK_STEP are changed during a core_clk stop, first
+       SCRAMBLE and then TRACK_STEP, and later in the other order. hclk then
+       stops after 500 cycles, and core_clk restarts. The slot sent 5,000
+       core_clk cycles later must come out with both new values. Then two hclk
+       resets of 6 cycles are applied during core_clk stops, with two and
+       with three configuration writes before them. The registers must read 0,
+       and the next slot must give the frame that the same slot gave after an
+       hclk reset with core_clk running. The cases hold no frame for a zero
+       configuration, so that frame is recorded in the run, and the run fails
+       if it equals the frame of the configuration written before.
+     - crossing faults 3 and 4
+   * - ``+test=cross_counts``
+     - Event counts across hclk stops. One slot is dropped in each of two hclk
+       stops in a row. A slot is dropped and three slots are detected in one
+       stop. Four slots are detected, four are skipped for a newer estimate and
+       four estimates are discarded in one stop. Eight strobes arrive on
+       consecutive rx_clk cycles while both buffers are held. Every event must
+       be counted, and IRQ_STATUS and irq are checked after each restart. The
+       held slots must come out after the drops.
+     - crossing faults 5, 6 and 7
 
 Results
 =======
@@ -226,9 +272,11 @@ gate-level checks, each on its own final netlist. In r35 the runs took 20.3 s of
 45 s with its build. Both depend on the load of the machine. The workload gives
 ``FIGURE slot_cycles 43625``, against the 45,000-cycle limit of the
 specification. Seeds 2 to 7 of ``test=reset_all`` and
-seeds 2 and 3 of ``test=halt``, ``test=backpressure`` and ``test=tags`` pass on
-the present RTL as well, each ending ``BENCH PASS``. They were run with the
+seeds 2 and 3 of ``test=halt``, ``test=backpressure`` and ``test=tags`` passed on
+the RTL of r37 as well, each ending ``BENCH PASS``. They were run with the
 bench that the sign-off of r37 built, by its command line with ``+seed=N``.
+They pass again on the present RTL, with the testbench that holds the crossing
+tests, built as given under Crossing tests.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +337,111 @@ bench that the sign-off of r37 built, by its command line with ``+seed=N``.
 A copy of ``tests/cases/base`` with one bit of one expected soft word flipped
 makes ``test=workload`` end with ``BENCH FAIL`` and an ``ERROR`` line that
 gives the frame, the word, and both values, so the comparison is seen to fail.
+
+Crossing tests
+--------------
+
+The three crossing tests reproduce seven faults that the RTL at commit ed96f55
+(release 1.0) shows at its clock-domain crossings. Each input keeps the rules of
+the interface specification: resets of at least 4 cycles, 4 rx_clk edges after
+a 864th chip before rx_clk stops, 4 rx_clk cycles after a restart before a
+strobe, and no bus access before the hclk reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 14 46
+
+   * - fault
+     - input and expected outcome
+     - test
+     - result at ed96f55
+   * - 1
+     - Two slots written during a core_clk stop, rx_clk stopped, both slots
+       detected, skipped or lost to a core reset, core_clk stopped again
+       before rx_clk restarts. The next two slots must be taken.
+     - cross_buffers
+     - The next two slots are dropped in all three cases, for example
+       ``ERROR frame 119 not complete after 800 us (0 words seen)`` and
+       ``slots after the release in an rx_clk stop: done 3, dropped 2``.
+   * - 2
+     - An rx reset 40 rx_clk edges after one or two complete slots, or a
+       complete and a partial slot, during a core_clk stop. The complete slots
+       must be detected.
+     - cross_buffers
+     - Every complete slot is lost, for example ``ERROR frame 110 not complete
+       after 800 us (0 words seen)``, and with a partial slot the next two
+       slots are taken instead of one (``SLOTS_DROPPED expected 1``, read 0).
+   * - 3
+     - SCRAMBLE and TRACK_STEP written during a core_clk stop, then hclk
+       stopped. The next slot must use both new values.
+     - cross_config
+     - The slot uses the first register written with the other's old value.
+       Frame 140 has 22 of 44 symbols wrong and frame 141 352 of 352
+       (``ERROR frame 140 word 1: expected 04a602d6, got 04aa02ce``).
+   * - 4
+     - An hclk reset during a core_clk stop. The next slot must use the zero
+       configuration.
+     - cross_config
+     - With two writes before the reset, the slot uses the configuration from
+       before the reset (frame 143, 44 of 44 symbols wrong). With three writes
+       the slot is right, because the fault shows only for one state of the
+       snapshot acknowledge toggle.
+   * - 5
+     - Four slots detected, four skipped and four estimates discarded during
+       one hclk stop. Each counter must add 4 and IRQ_STATUS must read 0xD.
+     - cross_counts
+     - The counters add 0 and IRQ_STATUS reads 0 (``SLOTS_DONE expected 11``,
+       ``register 024 expected 0000000d, got 00000000``).
+   * - 6
+     - One drop in each of two hclk stops in a row, and a drop followed by
+       three detected slots in one stop. Each drop must be counted and set
+       IRQ_STATUS bit 1.
+     - cross_counts
+     - The second stop counts no drop and leaves IRQ_STATUS and irq at 0, and
+       the drop before three detected slots is not counted (IRQ_STATUS reads
+       1, not 3).
+   * - 7
+     - Eight strobes on consecutive rx_clk cycles with both buffers held.
+       SLOTS_DROPPED must add 8.
+     - cross_counts
+     - SLOTS_DROPPED adds 7. It reads 8 after the burst, where 9 is expected
+       after the one drop counted before it.
+
+The testbench was built with the RTL at ed96f55 (``verilator --binary
+--timing``, Verilator 5.046), and each crossing test was run alone
+(``+test=cross_buffers`` and so on) and in its sign-off run
+(``+test=clock_stop,cross_buffers`` and so on). Every one of these runs ends
+with ``BENCH FAIL``, with 33 error lines for cross_buffers, 12 for
+cross_config and 10 for cross_counts. Built with the present RTL, the same
+runs end with ``BENCH PASS``, and so do the other nine runs. The sign-off
+command's bench, coverage and mutant checks were then run on the present RTL
+(``signoff run signoff/nagoya_jd.toml --only bench,coverage,mutants``). All
+twelve runs pass in 29.9 s of wall time together, the workload gives
+``FIGURE slot_cycles 43620``, coverage reaches 99.7% of lines and 99.5% of
+branches, and the mutant check catches 28 of 30 mutants over all modules and
+18 of 20 in control logic, with 2 of each proved equivalent. The four survivors
+are the four mutants of the table under Mutants. The layout, gate-level runs
+and the other checks of sign-off were not run with these tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, present RTL
+     - simulated time (ms)
+     - wall time (s)
+     - frames completed
+   * - test=clock_stop,cross_buffers
+     - 6.8
+     - 3.6
+     - 19
+   * - test=overrun,cross_counts
+     - 4.6
+     - 2.8
+     - 17
+   * - test=config,cross_config
+     - 6.8
+     - 2.9
+     - 11
 
 Mutants
 =======
@@ -413,6 +566,11 @@ Weaknesses
 ==========
 
 * Counters are never driven past 16 bits, so their wrap is not checked.
+* The cases hold no frame for SCRAMBLE and TRACK_STEP both zero, so
+  ``cross_config`` compares the slots after an hclk reset in a core_clk stop
+  with a frame that the same run records, not with the reference model.
+* An rx reset is placed 40 rx_clk edges after a slot's 864th chip, well past
+  the edge from which the slot is kept, and that edge itself is not swept.
 * An event and a write of its IRQ_STATUS bit in the same hclk cycle cannot be
   placed from the ports, so the rule that the event wins is not checked.
 * Scan shift (scan_en high) is not run. test_mode is raised only around the
@@ -424,3 +582,13 @@ Weaknesses
   crossing. Other seeds (``+seed=N``) place them differently.
 * The estimate link depth and the est_ready timing after a core reset are
   checked only where the interface specification states them exactly.
+* The longest fall of est_ready while the engine parks a tap word (10 core_clk
+  cycles in the interface specification) is a bound read from the RTL. No run
+  measures it.
+* A core or rx reset that asserts at a clock edge of a register it does not
+  reset (the writer's held levels, a drop or a core event on its way to its
+  count) is not placed by any run, and the sign-off's crossings check does not
+  judge reset-domain crossings. The registers that guard these paths rest on
+  the RTL as written.
+* No run writes SCRAMBLE or TRACK_STEP within a few core_clk cycles of a
+  core_clk stop or restart, where the core's two samples straddle the stop.

@@ -23,12 +23,14 @@ module nagoya_jd_tb;
   localparam int MIXED = 1;
   localparam int JUNK = 2;
   localparam int EDGE = 3;
+  localparam int RECORDED = 4;
 
   // Expected outcome of a tag
   localparam int UNUSED = 0;
   localparam int MUST = 1;
   localparam int MAY = 2;
   localparam int NEVER = 3;
+  localparam int RECORD = 4;
 
   // Chip pacing
   localparam int FAST = 0;
@@ -221,6 +223,8 @@ module nagoya_jd_tb;
   logic [31:0] edge_soft [MAX_SLOTS * MAX_FRAME];
   logic [31:0] edge_index [MAX_SLOTS];
   int slots_in [4];
+  logic [31:0] recorded_soft [MAX_FRAME];
+  int recorded_length = 1;
 
   function automatic logic [15:0] chip_of(int ds, int idx, int i);
     if (ds == BASE) return base_chips[idx * CHIPS + i];
@@ -245,6 +249,7 @@ module nagoya_jd_tb;
   endfunction
 
   function automatic int frame_length(int ds, int idx);
+    if (ds == RECORDED) return recorded_length;
     if (ds == BASE) return int'(base_index[idx][15:0]);
     if (ds == EDGE) return int'(edge_index[idx][15:0]);
     return int'(mixed_index[idx][15:0]);
@@ -254,7 +259,8 @@ module nagoya_jd_tb;
     logic [31:0] word;
     int at;
     at = frame_offset(ds, idx) + k;
-    if (ds == BASE) word = base_soft[at];
+    if (ds == RECORDED) word = recorded_soft[k];
+    else if (ds == BASE) word = base_soft[at];
     else if (ds == EDGE) word = edge_soft[at];
     else word = mixed_soft[at];
     if (k == 0) word[7:0] = 8'(tag);
@@ -432,6 +438,10 @@ module nagoya_jd_tb;
       frame_mismatches = 0;
       frame_open = 1'b1;
       tag_words[tag] = 1;
+      if (tag_kind[tag] == RECORD) begin
+        recorded_length = frame_length_now;
+        recorded_soft[0] = data;
+      end
       wanted = soft_of(tag_set[tag], tag_slot[tag], 0, tag);
       if (data !== wanted) begin
         fail($sformatf("frame %0d header: expected %h, got %h", tag, wanted, data));
@@ -442,6 +452,11 @@ module nagoya_jd_tb;
       return;
     end else if (!frame_open) begin
       fail($sformatf("soft word %h outside a frame", data));
+    end else if (tag_kind[frame_tag] == RECORD) begin
+      recorded_soft[frame_position] = data;
+      frame_position++;
+      tag_words[frame_tag] = frame_position;
+      if (frame_position == frame_length_now) close_frame();
     end else begin
       wanted = soft_of(tag_set[frame_tag], tag_slot[frame_tag], frame_position, frame_tag);
       if (data !== wanted) begin
@@ -1747,6 +1762,432 @@ module nagoya_jd_tb;
     check_counters("configuration");
   endtask
 
+  // Helpers for the crossing tests
+  function automatic int header_only_slot(int ds);
+    for (int s = 0; s < slots_in[ds]; s++)
+      if (frame_length(ds, s) == 1) return s;
+    fail($sformatf("no slot with a header-only frame in data set %0d", ds));
+    return 0;
+  endfunction
+
+  task automatic wait_register(logic [11:0] address, logic [31:0] wanted, real limit_us, string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      bus_read(address, data);
+      if (data === wanted) return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: register %h is %h after %0.0f us, %h awaited", what, address, data, limit_us, wanted));
+        return;
+      end
+      wait_us(1.0);
+    end
+  endtask
+
+  // Check the counters, then expect the next step's events on top of what was read
+  task automatic check_step(string what);
+    check_counters(what);
+    expect_done = int'(bus_read_data[0]);
+    expect_dropped = int'(bus_read_data[1]);
+    expect_skipped = int'(bus_read_data[2]);
+    expect_discarded = int'(bus_read_data[3]);
+  endtask
+
+  // Let earlier events reach IRQ_STATUS, then clear it
+  task automatic clear_events();
+    wait_us(2.0);
+    bus_write(IRQ_STATUS, 32'hF);
+  endtask
+
+  // Stop hclk with its level low
+  task automatic stop_hclk();
+    @(negedge hclk);
+    hclk_run = 1'b0;
+  endtask
+
+  // Buffer ownership across clock stops and resets
+  task automatic test_cross_buffers();
+    int empty;
+    empty = header_only_slot(MIXED);
+    write_config(MIXED);
+
+    note("rx reset 40 rx_clk edges after a slot completes in a core_clk stop");
+    expect_tag(110, MIXED, 0, MUST);
+    core_run = 1'b0;
+    send_slot(110, MIXED, 0, FAST);
+    repeat (40) @(posedge rx_clk);
+    pulse_rx_reset(6);
+    core_run = 1'b1;
+    repeat (200) @(posedge core_clk);
+    push_estimate(110, MIXED, 0);
+    expect_done++;
+    wait_frame(110, 800.0);
+    check_step("one complete slot kept");
+
+    note("rx reset after two complete slots in a core_clk stop");
+    expect_tag(111, MIXED, empty, MUST);
+    expect_tag(112, MIXED, empty, MUST);
+    core_run = 1'b0;
+    send_slot(111, MIXED, empty, FAST);
+    send_slot(112, MIXED, empty, FAST);
+    repeat (40) @(posedge rx_clk);
+    pulse_rx_reset(6);
+    core_run = 1'b1;
+    repeat (200) @(posedge core_clk);
+    push_estimate(111, MIXED, empty);
+    push_estimate(112, MIXED, empty);
+    expect_done += 2;
+    wait_frame(111, 100.0);
+    wait_frame(112, 100.0);
+    check_step("two complete slots kept");
+
+    // The partial slot's buffer must be the only one freed: the next slot takes it and the one after is dropped.
+    note("rx reset in a partial slot after a complete one, in a core_clk stop");
+    expect_tag(113, MIXED, empty, MUST);
+    expect_tag(114, MIXED, 1, NEVER);
+    expect_tag(115, MIXED, empty, MUST);
+    expect_tag(116, MIXED, empty, NEVER);
+    core_run = 1'b0;
+    send_slot(113, MIXED, empty, FAST);
+    send_slot(114, MIXED, 1, FAST, 400);
+    repeat (40) @(posedge rx_clk);
+    pulse_rx_reset(6);
+    send_slot(115, MIXED, empty, FAST, CHIPS, 4);
+    send_slot(116, MIXED, empty, FAST, 100);
+    expect_dropped++;
+    core_run = 1'b1;
+    repeat (200) @(posedge core_clk);
+    push_estimate(113, MIXED, empty);
+    push_estimate(115, MIXED, empty);
+    expect_done += 2;
+    wait_frame(113, 100.0);
+    wait_frame(115, 100.0);
+    check_step("complete slot kept, partial slot abandoned");
+
+    note("both buffers released while rx_clk is stopped, then core_clk stopped");
+    expect_tag(117, MIXED, empty, MUST);
+    expect_tag(118, MIXED, empty, MUST);
+    expect_tag(119, MIXED, 0, MUST);
+    expect_tag(120, MIXED, empty, MUST);
+    core_run = 1'b0;
+    send_slot(117, MIXED, empty, FAST);
+    send_slot(118, MIXED, empty, FAST);
+    repeat (6) @(posedge rx_clk);
+    rx_run = 1'b0;
+    core_run = 1'b1;
+    push_estimate(117, MIXED, empty);
+    push_estimate(118, MIXED, empty);
+    expect_done += 2;
+    wait_frame(117, 100.0);
+    wait_frame(118, 100.0);
+    wait_us(0.1);
+    core_run = 1'b0;
+    rx_run = 1'b1;
+    repeat (200) @(posedge rx_clk);
+    send_slot(119, MIXED, 0, FAST);
+    send_slot(120, MIXED, empty, FAST);
+    core_run = 1'b1;
+    push_estimate(119, MIXED, 0);
+    push_estimate(120, MIXED, empty);
+    expect_done += 2;
+    wait_frame(119, 800.0);
+    wait_frame(120, 100.0);
+    check_step("slots after the release in an rx_clk stop");
+
+    note("both slots skipped while rx_clk is stopped, then core_clk stopped");
+    expect_tag(121, MIXED, empty, NEVER);
+    expect_tag(122, MIXED, empty, NEVER);
+    expect_tag(123, MIXED, empty, MUST);
+    expect_tag(124, MIXED, empty, MUST);
+    core_run = 1'b0;
+    send_slot(121, MIXED, empty, FAST);
+    send_slot(122, MIXED, empty, FAST);
+    repeat (6) @(posedge rx_clk);
+    rx_run = 1'b0;
+    core_run = 1'b1;
+    push_estimate(123, MIXED, empty);
+    expect_skipped += 2;
+    wait_register(SLOTS_SKIPPED, 32'(expect_skipped), 50.0, "both slots skipped");
+    core_run = 1'b0;
+    rx_run = 1'b1;
+    repeat (200) @(posedge rx_clk);
+    send_slot(123, MIXED, empty, FAST);
+    send_slot(124, MIXED, empty, FAST);
+    core_run = 1'b1;
+    push_estimate(124, MIXED, empty);
+    expect_done += 2;
+    wait_frame(123, 100.0);
+    wait_frame(124, 100.0);
+    check_step("slots after the skips in an rx_clk stop");
+
+    note("core reset while rx_clk is stopped, then core_clk stopped");
+    expect_tag(125, MIXED, empty, NEVER);
+    expect_tag(126, MIXED, empty, NEVER);
+    expect_tag(127, MIXED, empty, MUST);
+    expect_tag(128, MIXED, empty, MUST);
+    core_run = 1'b0;
+    send_slot(125, MIXED, empty, FAST);
+    send_slot(126, MIXED, empty, FAST);
+    repeat (6) @(posedge rx_clk);
+    rx_run = 1'b0;
+    core_run = 1'b1;
+    wait_us(1.0);
+    pulse_core_reset();
+    wait_us(1.0);
+    core_run = 1'b0;
+    rx_run = 1'b1;
+    repeat (200) @(posedge rx_clk);
+    send_slot(127, MIXED, empty, FAST);
+    send_slot(128, MIXED, empty, FAST);
+    core_run = 1'b1;
+    push_estimate(127, MIXED, empty);
+    push_estimate(128, MIXED, empty);
+    expect_done += 2;
+    wait_frame(127, 100.0);
+    wait_frame(128, 100.0);
+    check_step("slots after the core reset in an rx_clk stop");
+  endtask
+
+  // Configuration across core_clk stops, hclk stops and hclk resets
+  task automatic test_cross_config();
+    write_config(BASE);
+    wait_us(2.0);
+
+    note("SCRAMBLE then TRACK_STEP written in a core_clk stop, then hclk stopped");
+    expect_tag(140, MIXED, 0, MUST);
+    core_run = 1'b0;
+    bus_write(SCRAMBLE, cfg_of(MIXED, 0) & 32'hFFFF);
+    bus_write(TRACK_STEP, cfg_of(MIXED, 1) & 32'hFF);
+    repeat (500) @(posedge hclk);
+    hclk_run = 1'b0;
+    core_run = 1'b1;
+    repeat (5000) @(posedge core_clk);
+    push_estimate(140, MIXED, 0);
+    send_slot(140, MIXED, 0, FAST);
+    expect_done++;
+    wait_frame(140, 800.0);
+    hclk_run = 1'b1;
+    wait_us(2.0);
+
+    note("TRACK_STEP then SCRAMBLE written in a core_clk stop, then hclk stopped");
+    expect_tag(141, BASE, 0, MUST);
+    core_run = 1'b0;
+    bus_write(TRACK_STEP, cfg_of(BASE, 1) & 32'hFF);
+    bus_write(SCRAMBLE, cfg_of(BASE, 0) & 32'hFFFF);
+    repeat (500) @(posedge hclk);
+    hclk_run = 1'b0;
+    core_run = 1'b1;
+    repeat (5000) @(posedge core_clk);
+    push_estimate(141, BASE, 0);
+    send_slot(141, BASE, 0, FAST);
+    expect_done++;
+    wait_frame(141, 800.0);
+    hclk_run = 1'b1;
+    wait_us(2.0);
+    check_step("after the hclk stops");
+
+    // No case is made with both registers at zero, so the frame of a slot after an hclk reset with core_clk
+    // running stands as the expected frame of the same slot after the resets below.
+    note("reference slot after an hclk reset with core_clk running");
+    write_config(MIXED);
+    wait_us(2.0);
+    @(posedge hclk);
+    #1;
+    pulse_bus_reset(6);
+    expect_done = 0;
+    expect_dropped = 0;
+    expect_skipped = 0;
+    expect_discarded = 0;
+    wait_us(2.0);
+    expect_tag(142, MIXED, 0, RECORD);
+    push_estimate(142, MIXED, 0);
+    send_slot(142, MIXED, 0, FAST);
+    expect_done++;
+    wait_frame(142, 800.0);
+    begin
+      int differ;
+      differ = 0;
+      for (int k = 1; k < recorded_length; k++)
+        if (recorded_soft[k] !== soft_of(MIXED, 0, k, 142)) differ++;
+      note($sformatf("reference frame: %0d of %0d symbols differ from the frame with the written configuration",
+                     differ, recorded_length - 1));
+      if (differ == 0) fail("the reference frame does not show the configuration");
+    end
+
+    // The extra write in the second trial changes the parity of the writes before the reset.
+    for (int trial = 0; trial < 2; trial++) begin
+      int tag;
+      tag = 143 + trial;
+      note($sformatf("hclk reset in a core_clk stop, trial %0d", trial));
+      write_config(MIXED);
+      if (trial == 1) bus_write(TRACK_STEP, cfg_of(MIXED, 1) & 32'hFF);
+      wait_us(2.0);
+      core_run = 1'b0;
+      @(posedge hclk);
+      #1;
+      pulse_bus_reset(6);
+      expect_done = 0;
+      repeat (300) @(posedge hclk);
+      expect_register(SCRAMBLE, 32'h0, "after the hclk reset");
+      expect_register(TRACK_STEP, 32'h0, "after the hclk reset");
+      core_run = 1'b1;
+      repeat (2000) @(posedge core_clk);
+      expect_tag(tag, RECORDED, 0, MUST);
+      push_estimate(tag, MIXED, 0);
+      send_slot(tag, MIXED, 0, FAST);
+      expect_done++;
+      wait_frame(tag, 800.0);
+    end
+    check_step("after the hclk resets");
+  endtask
+
+  // Event counts across hclk stops and strobe bursts
+  task automatic test_cross_counts();
+    int empty;
+    empty = header_only_slot(MIXED);
+    write_config(MIXED);
+    bus_write(IRQ_ENABLE, 32'hF);
+
+    note("one drop in each of two hclk stops");
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      first = 160 + 3 * round;
+      expect_tag(first, MIXED, empty, MUST);
+      expect_tag(first + 1, MIXED, empty, MUST);
+      expect_tag(first + 2, MIXED, empty, NEVER);
+      clear_events();
+      expect_irq(1'b0, "events cleared");
+      stop_hclk();
+      send_slot(first, MIXED, empty, FAST);
+      send_slot(first + 1, MIXED, empty, FAST);
+      send_slot(first + 2, MIXED, empty, FAST, 100);
+      expect_dropped++;
+      wait_us(2.0);
+      hclk_run = 1'b1;
+      check_step($sformatf("hclk stop %0d", round));
+      expect_register(IRQ_STATUS, 32'h2, $sformatf("hclk stop %0d", round));
+      expect_irq(1'b1, $sformatf("drop in hclk stop %0d", round));
+      push_estimate(first, MIXED, empty);
+      push_estimate(first + 1, MIXED, empty);
+      expect_done += 2;
+      wait_frame(first, 100.0);
+      wait_frame(first + 1, 100.0);
+    end
+
+    note("a drop, then three slots detected, in one hclk stop");
+    expect_tag(166, MIXED, empty, MUST);
+    expect_tag(167, MIXED, empty, MUST);
+    expect_tag(168, MIXED, empty, NEVER);
+    expect_tag(169, MIXED, empty, MUST);
+    send_slot(166, MIXED, empty, FAST);
+    send_slot(167, MIXED, empty, FAST);
+    clear_events();
+    stop_hclk();
+    send_slot(168, MIXED, empty, FAST, 100);
+    expect_dropped++;
+    push_estimate(166, MIXED, empty);
+    push_estimate(167, MIXED, empty);
+    wait_frame(166, 100.0);
+    wait_frame(167, 100.0);
+    push_estimate(169, MIXED, empty);
+    send_slot(169, MIXED, empty, FAST);
+    wait_frame(169, 100.0);
+    expect_done += 3;
+    hclk_run = 1'b1;
+    check_step("drop and slots done in one hclk stop");
+    expect_register(IRQ_STATUS, 32'h3, "drop and slots done in one hclk stop");
+
+    note("four slots done, four skipped and four estimates discarded in one hclk stop");
+    clear_events();
+    stop_hclk();
+    for (int tag = 170; tag < 174; tag++) begin
+      expect_tag(tag, MIXED, empty, NEVER);
+      push_estimate(tag, MIXED, empty);
+    end
+    expect_tag(174, MIXED, empty, MUST);
+    push_estimate(174, MIXED, empty);
+    send_slot(174, MIXED, empty, FAST);
+    wait_frame(174, 100.0);
+    expect_discarded += 4;
+    for (int tag = 175; tag < 179; tag++) expect_tag(tag, MIXED, empty, NEVER);
+    expect_tag(179, MIXED, empty, MUST);
+    push_estimate(179, MIXED, empty);
+    for (int tag = 175; tag < 180; tag++) send_slot(tag, MIXED, empty, FAST);
+    wait_frame(179, 100.0);
+    expect_skipped += 4;
+    expect_tag(180, MIXED, empty, MUST);
+    expect_tag(181, MIXED, empty, MUST);
+    push_estimate(180, MIXED, empty);
+    push_estimate(181, MIXED, empty);
+    send_slot(180, MIXED, empty, FAST);
+    send_slot(181, MIXED, empty, FAST);
+    wait_frame(181, 100.0);
+    expect_done += 4;
+    hclk_run = 1'b1;
+    check_step("four events of each kind in one hclk stop");
+    expect_register(IRQ_STATUS, 32'hD, "four events of each kind in one hclk stop");
+
+    note("eight strobes on consecutive rx_clk cycles with both buffers held");
+    expect_tag(182, MIXED, empty, MUST);
+    expect_tag(183, MIXED, empty, MUST);
+    expect_tag(184, MIXED, empty, NEVER);
+    send_slot(182, MIXED, empty, FAST);
+    send_slot(183, MIXED, empty, FAST);
+    repeat (4) @(posedge rx_clk);
+    #1;
+    rx_slot = 1'b1;
+    rx_valid = 1'b0;
+    rx_data = 16'(184);
+    repeat (8) @(posedge rx_clk);
+    #1;
+    rx_slot = 1'b0;
+    expect_dropped += 8;
+    check_step("after the strobe burst");
+    push_estimate(182, MIXED, empty);
+    push_estimate(183, MIXED, empty);
+    expect_done += 2;
+    wait_frame(182, 100.0);
+    wait_frame(183, 100.0);
+    check_step("held slots after the burst");
+  endtask
+
+  // Reset every domain between two tests of one run
+  task automatic reset_between(string next);
+    wait_us(30.0);
+    note($sformatf("every domain reset before test %s", next));
+    estimate_jobs.delete();
+    estimate_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    pulse_all_resets();
+    expect_done = 0;
+    expect_dropped = 0;
+    expect_skipped = 0;
+    expect_discarded = 0;
+    repeat (8) @(posedge rx_clk);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "codes": test_codes();
+      "backpressure": test_backpressure();
+      "reset_each": test_reset_each();
+      "reset_all": test_reset_all();
+      "clock_stop": test_clock_stop();
+      "halt": test_halt();
+      "overrun": test_overrun();
+      "tags": test_tags();
+      "link_reset": test_link_reset();
+      "registers": test_registers();
+      "config": test_config();
+      "cross_buffers": test_cross_buffers();
+      "cross_config": test_cross_config();
+      "cross_counts": test_cross_counts();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Final checks
   task automatic finish_run();
     int must;
@@ -1755,7 +2196,7 @@ module nagoya_jd_tb;
     must = 0;
     seen = 0;
     for (int t = 0; t < 256; t++) begin
-      if (tag_kind[t] == MUST) begin
+      if (tag_kind[t] == MUST || tag_kind[t] == RECORD) begin
         must++;
         if (tag_frames[t] == 0) fail($sformatf("frame %0d never completed (%0d words seen)", t, tag_words[t]));
       end
@@ -1807,21 +2248,21 @@ module nagoya_jd_tb;
     checks_on = 1'b1;
     repeat (8) @(posedge rx_clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "codes": test_codes();
-      "backpressure": test_backpressure();
-      "reset_each": test_reset_each();
-      "reset_all": test_reset_all();
-      "clock_stop": test_clock_stop();
-      "halt": test_halt();
-      "overrun": test_overrun();
-      "tags": test_tags();
-      "link_reset": test_link_reset();
-      "registers": test_registers();
-      "config": test_config();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests named in +test, separated by commas, in order
+    begin
+      int from;
+      int count;
+      from = 0;
+      count = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (count > 0) reset_between(test_name.substr(from, i - 1));
+          run_test(test_name.substr(from, i - 1));
+          from = i + 1;
+          count++;
+        end
+      end
+    end
     finish_run();
   end
 
