@@ -229,15 +229,9 @@ foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
   read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
 puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
-
-# Repair with margins in the functional round
-# On r61's route, 10% slew and capacitance margins and a 0.2 ns setup margin took the round from
-# -0.251 to -0.189 ns and from 12 pins near the slew limit to none, for 873 nets routed again (r62).
+repair_design
 if {$mode eq "func"} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
-} else {
-  repair_design
+  repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05
 
