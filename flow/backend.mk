@@ -164,22 +164,22 @@ $(call ECO_SPEFS,5_3_eco) &: $(FLOW_OUT)/5_3_eco.odb flow/extract.tcl
 	$(foreach f,$(call ECO_SPEFS,5_3_eco),test -f $(f);)
 
 # Each round edits and routes in one session, then repairs the antennas of its new wires in another
-$(FLOW_OUT)/5_3_eco_route.odb: $(FLOW_OUT)/5_route.odb $(call ECO_SPEFS,5_route) flow/eco.tcl flow/wire_reach.tcl flow/parasitics.tcl constraints/func.sdc
+$(FLOW_OUT)/5_3_eco_route.odb: $(FLOW_OUT)/5_route.odb $(call ECO_SPEFS,5_route) flow/eco.tcl flow/wire_reach.tcl flow/reset_wires.tcl flow/parasitics.tcl constraints/func.sdc
 	@echo "== ECO on the routed database, func mode"
 	ECO_MODE=func ECO_SOURCE=5_route ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
 	test -f $@
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_eco_route.odb flow/eco_antenna.tcl flow/wire_reach.tcl
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_eco_route.odb flow/eco_antenna.tcl flow/wire_reach.tcl flow/reset_wires.tcl
 	@echo "== antenna repair of the ECO route, func mode"
 	ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco_antenna.log
 	test -f $@
 
-$(FLOW_OUT)/5_4_eco_shift_route.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_3_eco) flow/eco.tcl flow/wire_reach.tcl flow/parasitics.tcl constraints/shift.sdc
+$(FLOW_OUT)/5_4_eco_shift_route.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_3_eco) flow/eco.tcl flow/wire_reach.tcl flow/reset_wires.tcl flow/parasitics.tcl constraints/shift.sdc
 	@echo "== ECO on the routed database, shift mode"
 	ECO_MODE=shift ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift.log
 	test -f $@
 
-$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_4_eco_shift_route.odb flow/eco_antenna.tcl flow/wire_reach.tcl
+$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_4_eco_shift_route.odb flow/eco_antenna.tcl flow/wire_reach.tcl flow/reset_wires.tcl
 	@echo "== antenna repair of the ECO route, shift mode"
 	ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift_antenna.log
 	test -f $@

@@ -2,6 +2,7 @@
 
 source flow/libraries.tcl
 source flow/wire_reach.tcl
+source flow/reset_wires.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set mode $::env(ECO_MODE)
 set eco_source $::env(ECO_SOURCE)
@@ -229,9 +230,15 @@ foreach {corner spef_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
   read_spef -corner $corner $flow_out/${eco_source}_$spef_corner.spef
 }
 puts "before repair, extracted with placement estimates for new nets: [slack_summary]"
-repair_design
+
+# Repair with margins in the functional round
+# On r61's route, 10% slew and capacitance margins and a 0.2 ns setup margin took the round from
+# -0.251 to -0.189 ns and from 12 pins near the slew limit to none, for 873 nets routed again (r62).
 if {$mode eq "func"} {
-  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+} else {
+  repair_design
 }
 repair_timing -hold -hold_margin 0.05
 
@@ -290,6 +297,9 @@ if {[llength $drc_reports]} {
     }
   }
   puts "ECO: [llength $names] nets from [file tail [lindex $drc_reports end]]"
+}
+dict for {name net} [remove_reset_wires $block] {
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {

@@ -5,6 +5,7 @@
 
 source flow/libraries.tcl
 source flow/wire_reach.tcl
+source flow/reset_wires.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set eco_name $::env(ECO_NAME)
 read_db $flow_out/${eco_name}_route.odb
@@ -55,6 +56,7 @@ foreach round {1 2 3} {
   } elseif {$antennas > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   }
+  remove_reset_wires $block
   detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
