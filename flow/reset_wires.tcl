@@ -1,10 +1,10 @@
-# Removal of the reset nets' wires ahead of an ECO route
+# Reset nets in an ECO route
 
 # Remove the wire of every net on a flop's RESET_B pin
-# With their wires kept, the router of an ECO round stopped on RESET_B pins whose access points all
-# lay outside the box of the router worker that held them (DRT-1231, run r63, with and without repair
-# margins, and again on two other flops once the first pin's nets were routed again). Routed again
-# from their guides, all 178 reset nets of that layout passed (trial on r63's functional round).
+# With their wires kept, the router of r63's functional round stopped on RESET_B pins whose access
+# points all lay outside the box of the router worker that held them (DRT-1231), with and without
+# repair margins, and again on two other flops once the first pin's nets were routed again. The
+# functional round therefore routes every reset net again from its guides.
 proc remove_reset_wires {block} {
   set nets [dict create]
   foreach net [$block getNets] {
@@ -21,4 +21,19 @@ proc remove_reset_wires {block} {
   }
   puts "reset nets routed again: [dict size $nets]"
   return $nets
+}
+
+# Route, and route again with the reset nets' wires removed if the router meets a pin it cannot reach
+# Routing the reset nets again takes the router many more iterations (r63's functional round), so the
+# other routes do it only when the router stops on DRT-1231.
+proc detailed_route_eco {block args} {
+  if {![catch {detailed_route {*}$args} message]} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "router stopped on a pin without access point (DRT-1231), routing again with the reset nets"
+  remove_reset_wires $block
+  detailed_route {*}$args
 }
