@@ -298,10 +298,8 @@ if {[llength $drc_reports]} {
   }
   puts "ECO: [llength $names] nets from [file tail [lindex $drc_reports end]]"
 }
-if {$mode eq "func"} {
-  dict for {name net} [remove_reset_wires $block] {
-    dict set touched $name $net
-  }
+dict for {name net} [remove_reset_wires $block] {
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
@@ -446,7 +444,7 @@ puts "ECO guide reach: [guide_reach $kept]"
 # iterations; in a fresh session on the same route the same repair put the same 197 diodes, and the
 # router started from 1,230 and reached 0 in 16 min (r32).
 puts "after repair, before routing (estimate): [slack_summary]"
-detailed_route_eco $block -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
+detailed_route -output_drc $flow_out/reports/${eco_name}_route_drc.rpt -verbose 1
 report_length_growth [dict filter $length_before script {name length} {dict exists $touched $name}] "ECO wire length"
 set out [open $flow_out/${eco_name}_reach.txt w]
 puts $out $reach_before

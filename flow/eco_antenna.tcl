@@ -56,7 +56,8 @@ foreach round {1 2 3} {
   } elseif {$antennas > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   }
-  detailed_route_eco $block -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
+  remove_reset_wires $block
+  detailed_route -output_drc $flow_out/reports/${eco_name}_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $flow_out/reports/${eco_name}_antennas.rpt]
   puts "antenna round $round: $violations routing violations, $antennas nets over the antenna ratio"

@@ -3,8 +3,10 @@
 # Remove the wire of every net on a flop's RESET_B pin
 # With their wires kept, the router of r63's functional round stopped on RESET_B pins whose access
 # points all lay outside the box of the router worker that held them (DRT-1231), with and without
-# repair margins, and again on two other flops once the first pin's nets were routed again. The
-# functional round therefore routes every reset net again from its guides.
+# repair margins, and again on two other flops once the first pin's nets were routed again. With all
+# 191 reset nets routed again from their guides, the round's route ended with 0 violations. Its
+# antenna stage met DRT-1231 on another flop, and routing the reset nets again in the same session
+# after that stop left 246 violations, so every ECO route now removes them before it starts.
 proc remove_reset_wires {block} {
   set nets [dict create]
   foreach net [$block getNets] {
@@ -21,19 +23,4 @@ proc remove_reset_wires {block} {
   }
   puts "reset nets routed again: [dict size $nets]"
   return $nets
-}
-
-# Route, and route again with the reset nets' wires removed if the router meets a pin it cannot reach
-# Routing the reset nets again takes the router many more iterations (r63's functional round), so the
-# other routes do it only when the router stops on DRT-1231.
-proc detailed_route_eco {block args} {
-  if {![catch {detailed_route {*}$args} message]} {
-    return
-  }
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "router stopped on a pin without access point (DRT-1231), routing again with the reset nets"
-  remove_reset_wires $block
-  detailed_route {*}$args
 }
