@@ -32,6 +32,13 @@ Every figure below names the run that made it, and the views you receive are
 built from the same final database. Treat every figure as provisional until a
 sign-off run passes.
 
+The crossings between the clock domains have changed in the RTL since release
+1.0, and the ports, the register map and the floorplan have not. The behaviour
+in the sections Resets and Clock stops is that of the changed RTL. The layout
+of the changed RTL is not finished, so the hand-off views and every layout
+figure in these notes still come from r61, on the RTL of release 1.0. Expect a
+new set of views once the changed RTL has been laid out and signed off.
+
 
 Connections and pins
 ====================

@@ -10,6 +10,12 @@ corner (-0.259 ns) and two slew pins (1.014 ns against 1 ns) are open, and the c
 insertion and skew caps. Every miss is listed below and in [signoff/pending](signoff/pending). The figures come from
 commit 8350f53, the scripts that r61 ran (record [runs/r61_whole_run.rst](runs/r61_whole_run.rst)).
 
+Since release 1.0 the RTL of the crossings between the clock domains has changed (section RTL freeze), and the layout
+of the changed RTL is **not finished**. Whole run r63 has taken it through routing and the functional ECO round with 0
+router violations, and was still running its later ECO stages when this version was written, so the changed RTL has no
+final layout, hand-off views or sign-off yet (record [runs/r63_whole_run.rst](runs/r63_whole_run.rst)). The table
+below and the integration notes give r61's figures, which belong to the RTL of release 1.0.
+
 ![Routed layout of r61](doc/layout_routed.png)
 
 ## Targets and results
@@ -91,6 +97,12 @@ over the antenna ratio get a second round, which removes their diodes with their
 third, which repairs them on the new wires, since the repair passes over nets that have diodes. The routing stage
 leaves the antennas of its detailed route to the functional round, so that one route serves both repairs.
 
+Every ECO route first removes the wires of the nets on the flops' RESET_B pins, and the router lays them again from
+their guides (`flow/reset_wires.tcl`). With those wires kept, r63's routes stopped on RESET_B pins that the router
+could not reach (DRT-1231), and the functional round routed clean once they were removed (record
+[runs/r63_whole_run.rst](runs/r63_whole_run.rst)). Its router then needed 27 minutes and 12 iterations for the
+1,143 nets.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the testbench and its runs are in [doc/verification.rst](doc/verification.rst),
 and the notes for chip integration, the hand-off views among them, are in [doc/integration.rst](doc/integration.rst).
@@ -101,6 +113,12 @@ The RTL is frozen from the commit that takes one cycle out of the Cholesky colum
 synthesizes to 93,087 cells (93,133 in the sign-off's own count), with 625,445 um² of standard cells after scan
 replacement and 2,088,656 um² of macros, which set the 2,328.1 x 2,535.0 um core at 46% utilization. A later change to
 the RTL needs a reason from a report, a review or a failing test. Coverage runs in CI.
+
+After release 1.0 the crossings between the clock domains were changed (commits 435d65a and cf0ebe8), with that
+reason: the testbench's crossing tests, written from the interface specification, failed on the frozen RTL under
+clock stops and resets (lost slots, a mixed or stale configuration, lost event counts; record
+[runs/r63_whole_run.rst](runs/r63_whole_run.rst) and [doc/verification.rst](doc/verification.rst)). Buffer ownership
+now crosses as toggles, the core samples SCRAMBLE and TRACK_STEP itself, and every event kind has a 16-bit Gray count.
 
 ## Status
 
@@ -124,7 +142,16 @@ stage's repairs had sized a buffer on the worst path into a delay cell, its ante
 and u_band0's web0 was driven from 1.34 mm. The route before the ECO read -0.538 ns (r49: -1.038 ns), so the
 functional ECO round routed 228 nets again instead of 2,414.
 
-Open, each with its figure above and a row in [signoff/pending](signoff/pending):
+The crossings changed after release 1.0, and the testbench's runs, coverage and mutant checks pass on the changed
+RTL (CI; the verification notes give the crossing tests, which fail on the RTL of release 1.0). The changed RTL has
+been through synthesis (95,064 cells), placement, the clock tree, routing (0 violations) and the functional ECO round
+(0 violations, +0.182 ns estimated before its route) in r63. The rest of its layout, its sign-off and its own checks
+have not run.
+
+Open, each with its figure above and a row in [signoff/pending](signoff/pending) where the sign-off judges it:
+
+- the layout and sign-off of the changed RTL: r63's antenna stages, shift ECO round, final stage, hand-off views,
+  sign-off and own checks. Until they run, none of the figures of r61 is known to hold for the changed RTL;
 
 - setup at the slow corner (-0.259 ns, 18 endpoints, TNS -1.752 ns). The worst path runs from the substitution unit's
   round_lane register through four buffers at fanout 10 to 12 (2.9 ns of the path) and 27 cells in all to the lanes'
