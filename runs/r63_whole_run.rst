@@ -101,3 +101,47 @@ Commit 1667536 removes the reset nets' wires ahead of every ECO route, in both r
 route of the antenna stages, and drops the fallback. For the functional round this is what r63 ran,
 so its routed database was kept (the script's date was set back so that make did not repeat it), and
 r63 went on from the antenna stage at 21:38.
+
+The later stages (1667536)
+--------------------------
+
+From 21:38 the antenna stage of the functional round removed the reset nets' wires ahead of each of
+its three routes and routed clean each time::
+
+   after the ECO route: 16 nets over the antenna ratio
+   antenna round 1: 0 routing violations, 3 nets over the antenna ratio
+   antenna round 2: 44 diodes removed and 3 nets to route again
+   antenna round 2: 0 routing violations, 2 nets over the antenna ratio
+   antenna round 3: 0 routing violations, 2 nets over the antenna ratio
+
+The two nets left are u_sym's din0[0] and din0[12] on met4 (partial area ratios 1,891 and 1,492).
+An STA of this database with its extraction (a script outside the flow, func mode, slow and fast
+corners) read setup -0.116 ns, TNS -0.139 ns, hold +0.089 ns (r61 at the same point: -0.251 ns), and
+seven pins over the 1 ns slew limit at ss: the rx_clk input net at 1.39 ns, which the antenna stage
+gave a diode (ANTENNA_7), and four pins at 1.01 to 1.02 ns.
+
+The shift round (hold -0.870 ns before, 12 hold buffers, 222 nets routed again with the reset nets)
+routed clean, and its antenna stage left one net over the ratio (u_sym's din0[0]) after three rounds,
+with no routing violation and no detour. The final stage wrote the GDS at 22:51, and the hand-off views
+were being written when this record was closed (23:05). The whole sign-off, the clock report and the own
+checks of r63 have not run. A sign-off of some groups on r63's final database, from the project's
+checkout (``signoff run ... -D flow=<r63>/build/flow --only slack,electrical,antenna,corners,crossings``),
+gave::
+
+   PASS  crossings    12 of 12 items passed, 254 s
+   FAIL  antenna      0 of 1 items passed, 531 s
+           fail nets: 1 nets break an antenna rule: u_engine/u_sym/net1955 on met4 at u_engine/u_sym/u_macro/din0[0] (ratio 10102.00, at most 5785.00)
+   OPEN  electrical   17 of 19 items passed, 674 s
+           fail slew/func/ss_100C_1v60: 5 pins over; worst clkbuf_0_rx_clk/A 1.388 ns (at most 1), ANTENNA_7/DIODE 1.388 ns (at most 1)
+   OPEN  slack        47 of 48 items passed, 677 s
+           fail setup/func/ss_100C_1v60: -0.12708 ns (at least 0), u_engine/u_substitution/phase[2]$_DFFE_PN0P_/Q to u_engine/g_lane[2].u_lane/operand_a_im[3]$_DFF_PN0_/D; 2 of 15371 endpoints miss, by 0.157 ns in all
+   PASS  corners      12 of 12 items passed, 678 s
+
+Against r61: setup at ss -0.127 ns at 2 endpoints against -0.259 ns at 18, better; slew 5 pins at ss with
+the worst at 1.388 ns (rx_clk's input net, which now carries an antenna diode) against 2 pins at 1.014
+ns, worse; antenna 1 net against 0, worse. Both are new misses of the changed layout, not yet repaired:
+the diode on rx_clk's input net comes from the functional antenna stage, and u_sym's din0[0] kept its
+ratio through three antenna rounds in each stage.
+
+The picture
+r63_layout_routed.png beside this record is r63's final GDS (``flow/routed_picture.py``).

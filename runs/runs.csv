@@ -66,5 +66,6 @@ r60_route_repairs,global route,-0.046,-0.1,0.042,215,,,,trial of f54b756's routi
 r61_whole_run,whole run,-0.259,-1.752,0.049,215,0,781214,93133,make signoff in a clean clone of 8350f53 in one uninterrupted command (00:21 to 03:11; 2 h 50 min); before ECO -0.538 ns; functional ECO routed 228 nets; antenna rounds 2 1 0 nets; 2 slew pins at 1.014 ns; 0 capacitance excesses; 0 antenna nets; SIGNOFF FAIL on a pending antenna row with nothing under it and the record's cell area; own checks pass; clock report fails core_clk 3.578 ns and 0.728 ns
 r61_record,sign-off,-0.259,-1.752,0.049,,0,781214,93133,signoff run --record on r61 layout from the project checkout with the renewed pending list (8 jobs; 03:16 to 03:46): SIGNOFF OPEN 27 passed; open slack (18 endpoints) electrical (2 slew pins at 1.014 ns); antenna 0 nets; lock passes; runs/signoff.csv renewed from r61
 r62_eco_margins,eco,-0.189,-0.2,0.053,,0,,,trial on r61 route (6 threads): functional ECO round with 10% slew/cap margins and 0.2 ns setup margin; 873 nets rerouted (0 violations); estimate +0.216 ns; own STA before the antenna stage -0.189 ns with no slew or capacitance pin over (r61 same point -0.251 ns; 12 pins); antenna rounds 3 3 0 nets; 0 detours; not in the flow
-r63_whole_run,functional ECO round,-0.593,-4.6,0.087,244,0,,95064,make signoff of the changed crossings (cf0ebe8; restarted once at 17:34); figures are the extracted route before the ECO; routing 0 violations; functional ECO round stopped twice on DRT-1231 at a RESET_B pin (with and without margins); with the 191 reset nets routed again it routed 1143 nets to 0 violations (estimate +0.182 ns before routing); antenna stage stopped on DRT-1231 and its same-session fallback stalled at 246 violations; resumed from the antenna stage with the reset wires removed ahead of every ECO route (1667536); see the record for how far it got
+r63_whole_run,final stage,-0.593,-4.6,0.087,244,0,,95064,make signoff of the changed crossings (cf0ebe8; restarted once at 17:34); figures are the extracted route before the ECO; routing 0 violations; functional ECO round stopped twice on DRT-1231 at a RESET_B pin (with and without margins); with the 191 reset nets routed again it routed 1143 nets to 0 violations (estimate +0.182 ns before routing); antenna stage stopped on DRT-1231 and its same-session fallback stalled at 246 violations; resumed from the antenna stage with the reset wires removed ahead of every ECO route (1667536); see the record for how far it got
 r63_eco_trials,eco,,,,,,,,trials on a copy of r63's functional round before its route (6 and 8 threads): pin_access first and -min_access_points 6 stop on the same DRT-1231; -no_pin_access stops on an assertion; removing one flop's nets reaches 40% and stops on two other RESET_B pins; removing all 178 reset nets' wires passes (125 violations at iteration 10 when stopped)
+r63_subset,sign-off groups,-0.127,-0.157,,,0,,95064,signoff run --only slack electrical antenna corners crossings on r63 final database from the project checkout (12 jobs): setup -0.127 ns at 2 endpoints; 5 slew pins at ss up to 1.388 ns (rx_clk input net with an antenna diode); 1 antenna net (u_sym din0[0]); crossings and corners pass; whole sign-off not run

@@ -11,9 +11,9 @@ insertion and skew caps. Every miss is listed below and in [signoff/pending](sig
 commit 8350f53, the scripts that r61 ran (record [runs/r61_whole_run.rst](runs/r61_whole_run.rst)).
 
 Since release 1.0 the RTL of the crossings between the clock domains has changed (section RTL freeze), and the layout
-of the changed RTL is **not finished**. Whole run r63 has taken it through routing and the functional ECO round with 0
-router violations, and was still running its later ECO stages when this version was written, so the changed RTL has no
-final layout, hand-off views or sign-off yet (record [runs/r63_whole_run.rst](runs/r63_whole_run.rst)). The table
+of the changed RTL is **not finished**. Whole run r63 took it to a final GDS with 0 router violations, but its hand-off
+views, whole sign-off and own checks have not run, and a partial sign-off shows new slew and antenna misses (record
+[runs/r63_whole_run.rst](runs/r63_whole_run.rst)). The table
 below and the integration notes give r61's figures, which belong to the RTL of release 1.0.
 
 ![Routed layout of r61](doc/layout_routed.png)
@@ -67,7 +67,7 @@ the whole sign-off, the clock report and the own checks (`make check-own`: scan 
 final netlist, four-state and Cholesky latency). Each stage writes its database under `build/flow` and restarts from
 the one before it. `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc` and `timing-reports` build one hand-off view
 each, and `make integration-figures RUN=NAME` writes the tables of the integration notes from a finished run.
-`make signoff` takes about 2 hours 50 minutes on 8 threads (r61). `runs/signoff.csv` holds the main figures of the
+`make signoff` took 2 hours 50 minutes on 8 threads in r61; the ECO routes now also lay the reset nets again, which took r63's functional round 27 minutes of routing, so expect more. `runs/signoff.csv` holds the main figures of the
 release run r61 (`signoff run --record` on its layout), against which the record
 check compares later runs. In a clone outside the project's work area the lock check has nothing to compare and is
 not applicable; it passes in the project's checkout.
@@ -145,13 +145,14 @@ functional ECO round routed 228 nets again instead of 2,414.
 The crossings changed after release 1.0, and the testbench's runs, coverage and mutant checks pass on the changed
 RTL (CI; the verification notes give the crossing tests, which fail on the RTL of release 1.0). The changed RTL has
 been through synthesis (95,064 cells), placement, the clock tree, routing (0 violations) and the functional ECO round
-(0 violations, +0.182 ns estimated before its route) in r63. The rest of its layout, its sign-off and its own checks
-have not run.
+(0 violations, +0.182 ns estimated before its route), the shift round and the final stage in r63.
 
 Open, each with its figure above and a row in [signoff/pending](signoff/pending) where the sign-off judges it:
 
-- the layout and sign-off of the changed RTL: r63's antenna stages, shift ECO round, final stage, hand-off views,
-  sign-off and own checks. Until they run, none of the figures of r61 is known to hold for the changed RTL;
+- the layout and sign-off of the changed RTL. r63 reached its final GDS; its hand-off views, whole sign-off, clock
+  report and own checks have not run. Some sign-off groups on its final database give setup -0.127 ns at ss (2
+  endpoints, better than r61), crossings passing, but 5 slew pins up to 1.388 ns (an antenna diode on rx_clk's input
+  net) and 1 antenna net (u_sym's din0[0]), both worse than r61 and not yet repaired (record r63);
 
 - setup at the slow corner (-0.259 ns, 18 endpoints, TNS -1.752 ns). The worst path runs from the substitution unit's
   round_lane register through four buffers at fanout 10 to 12 (2.9 ns of the path) and 27 cells in all to the lanes'
