@@ -389,7 +389,16 @@ foreach clock {hclk rx_clk} {
   set port_box [[$block findBTerm $clock] getBBox]
   set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + 20000), [$core xMax] - 20000)}]
   set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + 20000), [$core yMax] - 20000)}]
-  balance_branch [$block findNet $clock] [clock_pins $clock] $gated_mean [expr {$clock eq "hclk" ? 3.3 : 1e9}] $x $y $clock
+  # Drive the wire to the tree's root from a clock buffer just inside the port
+  # The tree builder puts the root buffer at the middle of the sinks: in run r63 rx_clk's root stood
+  # 885 um from its port, and the port's driver (the SDC's buf_2) gave that wire 1.388 ns of slew at
+  # the slow corner, over the 1 ns limit. The delay cells below go between the port and this buffer,
+  # so none of them drives the long wire either.
+  set port_net [$block findNet $clock]
+  set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  add_buffer ${clock}_port_buffer $x $y $port_net $port_loads [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  estimate_parasitics -placement
+  balance_branch $port_net [clock_pins $clock] $gated_mean [expr {$clock eq "hclk" ? 3.3 : 1e9}] $x $y $clock
 }
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
