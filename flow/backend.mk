@@ -169,7 +169,7 @@ $(FLOW_OUT)/5_3_eco_route.odb: $(FLOW_OUT)/5_route.odb $(call ECO_SPEFS,5_route)
 	ECO_MODE=func ECO_SOURCE=5_route ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco.log
 	test -f $@
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_eco_route.odb flow/eco_antenna.tcl flow/wire_reach.tcl flow/reset_wires.tcl
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_eco_route.odb flow/eco_antenna.tcl flow/antenna_buffers.tcl flow/wire_reach.tcl flow/reset_wires.tcl
 	@echo "== antenna repair of the ECO route, func mode"
 	ECO_NAME=5_3_eco $(BACKEND_OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_OUT)/5_3_eco_antenna.log
 	test -f $@
@@ -179,7 +179,7 @@ $(FLOW_OUT)/5_4_eco_shift_route.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_
 	ECO_MODE=shift ECO_SOURCE=5_3_eco ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift.log
 	test -f $@
 
-$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_4_eco_shift_route.odb flow/eco_antenna.tcl flow/wire_reach.tcl flow/reset_wires.tcl
+$(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_4_eco_shift_route.odb flow/eco_antenna.tcl flow/antenna_buffers.tcl flow/wire_reach.tcl flow/reset_wires.tcl
 	@echo "== antenna repair of the ECO route, shift mode"
 	ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift_antenna.log
 	test -f $@

@@ -6,6 +6,7 @@
 source flow/libraries.tcl
 source flow/wire_reach.tcl
 source flow/reset_wires.tcl
+source flow/antenna_buffers.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set eco_name $::env(ECO_NAME)
 read_db $flow_out/${eco_name}_route.odb
@@ -26,12 +27,21 @@ close $in
 # (GRT-0243), and removing a diode from under its wire broke the net for the router (DRT-0206, trial
 # r46), so the second round removes the diodes of each net still over the ratio together with the
 # net's wire and routes the net again in its guides, and the third repairs it on that wire.
+# The fourth round puts a buffer beside each SRAM input pin still over the ratio (flow/antenna_buffers.tcl)
+# and routes the nets it splits from new global routes, and the fifth repairs what is left with diodes.
 set antennas [check_antennas]
 puts "after the ECO route: $antennas nets over the antenna ratio"
 set violations 0
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
   if {$round > 1 && ($antennas == 0 || $violations > 0)} break
-  if {$round == 2} {
+  if {$round == 4} {
+    set pins [macro_antenna_pins $flow_out/reports/${eco_name}_antennas.rpt]
+    if {[llength $pins] == 0} break
+    global_route -start_incremental
+    set nets [buffer_macro_pins $block $pins $eco_name]
+    global_route -end_incremental -congestion_iterations 0 -allow_congestion
+    puts "antenna round 4: [llength $pins] SRAM pins buffered, [llength $nets] nets to route again"
+  } elseif {$round == 2} {
     set report [open $flow_out/reports/${eco_name}_antennas.rpt]
     set names [lsort -unique [lmap {match name} [regexp -all -line -inline {^Net: (\S+)} [read $report]] {set name}]]
     close $report
