@@ -205,7 +205,9 @@ The table gives each test. Three runs hold two tests each:
    * - ``+test=link_reset``
      - A core reset with 9 of 19 estimate words taken, followed by the other
        10 words without est_first (to be discarded); a frame restarted by
-       est_first in its middle, twice; three words without est_first after a
+       est_first in its middle, twice; a frame restarted after 6 words and a
+       pause while its slot waits, sent at full rate, whose words 0 to 3 must
+       move on four consecutive edges; three words without est_first after a
        whole frame; a core reset with a soft frame half read and soft_valid
        waiting. The counters must show no event for the resets.
      - R5
@@ -215,7 +217,9 @@ The table gives each test. Three runs hold two tests each:
        mode (both taken), and a core reset in shift mode. Accesses in the first cycle after hresetn's release
        window, reset values, field widths, read-only and unmapped words, byte and halfword
        writes, transfers with hsel, hready or htrans[1] low, every event bit
-       with the counters, RW1C and irq with each enable bit.
+       with the counters, RW1C and irq with each enable bit. Then 2,048
+       estimates are discarded and hresetn is pulsed in shift mode with hclk
+       stopped, after which IRQ_STATUS and the counters must read 0.
      - R6, register map
    * - ``+test=config``
      - SCRAMBLE and TRACK_STEP written once and a core reset after them (later
@@ -497,6 +501,131 @@ reaches 99.5% of lines and 99.3% of branches.
        with both ports disabled, and tokens marked invalid.
      - Equivalent at the ports (a RAM's pins while idle).
 
+Second draw
+-----------
+
+The sign-off mutant check with seed 2 (``signoff run signoff/nagoya_jd.toml
+--only mutants --seed 2``) draws other mutants. On the RTL of commit cb7c501
+and the testbench of that commit, it catches 27 of the 30 mutants over all
+modules and 15 of the 20 in control logic, and sets one aside (an idle RAM
+pin). The eight survivors are given below with their numbers in that draw.
+Two of them change what the ports show under inputs that the interface
+specification allows, and each is now caught by a new step of an existing
+test. The other six change nothing at the ports, or only the cycle at which a
+soft frame leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - mutant
+     - what it changes
+     - answer
+   * - 4, jd_ahb_regs, the output flop of the EST_DISCARDED synchronizer for
+       Gray bit 11 never reset
+     - In functional mode nothing. The bus reset ends two hclk edges after
+       hresetn rises and holds the first flop at 0 until then, so the output
+       flop takes 0 before any register can use it. In shift mode the bus
+       reset comes straight from hresetn, and if hclk is stopped over the whole
+       reset the old bit survives it. With 2,048 to 6,143 estimates discarded
+       before the reset, the first edge afterwards sees a new event and sets
+       IRQ_STATUS bit 3.
+     - Caught by the new last step of ``test=registers``, which discards 2,048
+       estimates and then pulses hresetn in shift mode with hclk stopped.
+       With the mutation made by hand in a copy of the RTL, the run ends with
+       ``BENCH FAIL`` and ``ERROR shift-mode bus reset in an hclk stop:
+       IRQ_STATUS 00000008, EST_DISCARDED 00000000, SLOTS_DONE 00000000, all 0
+       expected``.
+   * - 110, jd_sequencer, ``~est_word_first`` stuck at 1 in link_tap_write
+     - A first word that restarts a frame after three or more of its words is
+       parked in the symbol memory as a tap word of the frame in progress. The
+       new frame writes all 16 taps over it before they can be used, but
+       est_ready falls after the first word. The interface specification lets
+       est_ready fall only while the frame ahead and the link are full or
+       while a tap word is parked, so with no frame held and the engine clock
+       running, the first four words of a frame must move at full rate.
+     - Caught by a new step of ``test=link_reset``. A frame restarted after 6
+       words and a pause is sent at full rate while its slot waits. With the
+       mutation made by hand, the run ends with ``BENCH FAIL`` and ``ERROR
+       restarted frame: words 0 to 3 took 5 core_clk edges at full rate, 4
+       expected``.
+   * - 1, jd_sequencer, slot_tag bit 5 stuck at 0 when a newer estimate skips
+       the slot
+     - Nothing at the ports. slot_tag is read only for the soft frame header,
+       and every slot that sends a header has loaded slot_tag from its
+       matching estimate at the edge that starts it. A skipped slot goes back
+       to idle without a header.
+     - Equivalent at the ports. ``tests/mutant_proofs`` proves that both
+       slot_tag values agree in every state but idle, check and release, and
+       that output_start rises only in the header and output states. That
+       the tap tracker reads slot_tag only while it pushes a header, which
+       follows output_start, is argued from the RTL.
+   * - 2, jd_mac_lane (lane 1), product_re never reset
+     - Nothing. product_re is loaded at every edge, and the accumulators take
+       it only at an edge with product_write set. That flag is reset with the
+       lane and is set from partial_valid, which is reset as well, so it rises
+       no earlier than the second edge after a reset, when product_re holds a
+       new product.
+     - Equivalent, proved by ``tests/mutant_proofs``.
+   * - 107, jd_substitution, lane_zero never reset
+     - Nothing at the ports. The start of every substitution loads lane_zero
+       before the first request. While the unit is not running, every lane
+       request it forms is marked invalid, and the lane mux passes its
+       requests only in the substitution phase.
+     - Equivalent at the ports, argued.
+   * - 93, jd_tap_tracker, fetch_active inverted at every reader, its own
+       hold included
+     - The decision fetch reads the symbol memory on every second cycle
+       instead of every cycle, and makes eight reads of its own after a core
+       reset, whose results the next load overwrites. The tracker waits for
+       its decisions in the load state, and the fetch of each later symbol
+       still ends long before that symbol is needed, so the values are
+       unchanged. The worst slot of ``test=workload`` takes 43,716 cycles
+       instead of 43,620.
+     - Not caught. Only the cycle at which a frame leaves changes, and the
+       interface specification fixes no latency below the 45,000-cycle bound.
+   * - 99, jd_tap_tracker, the arm of the residual and correlation passes
+       never taken for wait_count
+     - wait_count is not loaded with 16 as a pass ends and keeps what the last
+       wait left, which is 0 after a core reset and 31 after every wait. The
+       first wait after a core reset then lasts 1 cycle and every later one
+       32 cycles instead of 17. The short wait always follows a residual pass,
+       after which the correlation still waits for a decision load and the
+       16-cycle fill. The tracker's timing depends on no input, and every run
+       gives bit-exact frames with the mutation. The worst slot of
+       ``test=workload`` takes 43,709 cycles.
+     - Not caught, for the same reason as 93.
+   * - 102, jd_operand_buffer, the match of the flush state stuck at 1 in the
+       logic of flush_count
+     - flush_count is never loaded with 24 and stays 0, so the Gram phase
+       skips its 24-cycle flush. It still ends only when the entry queue, the
+       band writer and the zero diagonals are done. Its timing depends on no
+       input, and every run gives bit-exact frames with the mutation, so no
+       band entry arrives after that. Each Gram phase is 24 cycles shorter,
+       and the worst slot of ``test=workload`` takes 43,524 cycles.
+     - Not caught, for the same reason as 93.
+
+With the two new steps, the check with seed 2 catches 28 of the 30 mutants
+over all modules and 16 of the 20 in control logic, and the survivors are
+numbers 1, 2, 93, 99, 102 and 107 of the table. With the default draw it
+still catches 28 of 30 and 18 of 20, with two of each proved equivalent.
+Coverage reaches 99.7% of lines and 99.5% of branches. All twelve runs pass,
+in 36.0 s and 29.3 s of wall time together in the two sign-off runs, which
+run four at a time. ``test=registers`` now simulates 2.6 ms and
+``test=link_reset`` 2.6 ms. These figures come from the sign-off command's
+bench, coverage and mutant checks (``--only bench,coverage,mutants``, default
+draw and seed 2) on the RTL of commit cb7c501 with the new steps. The slot
+figures of mutants 93, 99 and 102 come from ``test=workload`` on the mutant
+bench that the first seed-2 check built, run with ``+signoff_mutant=N``. The
+same bench gives 43,620 cycles with no mutant.
+
+The two pair models of ``tests/mutant_proofs`` are written from the RTL by
+``make_pairs.py`` and proved by k-induction with SymbiYosys and yices, from a
+reset, in a few seconds (``tests/mutant_proofs/run.sh``). Each proof fails
+when its twin is made wrong on purpose: ``FAULT=wrong_product`` gives a
+counterexample at step 4, and ``FAULT=wrong_tag`` leaves the sequencer
+unproved.
+
 Own checks on the netlist
 =========================
 
@@ -592,3 +721,12 @@ Weaknesses
   the RTL as written.
 * No run writes SCRAMBLE or TRACK_STEP within a few core_clk cycles of a
   core_clk stop or restart, where the core's two samples straddle the stop.
+* The testbench checks no cycle count, so a change that only moves the cycle
+  at which a frame leaves is not caught while the frame stays bit-exact. Three
+  mutants of the seed-2 draw (93, 99 and 102) survive for this reason.
+* Before the shift-mode bus reset with hclk stopped, only EST_DISCARDED is
+  driven high (2,049). The other counts hold 1 to 3, so the same lost reset
+  on a higher Gray bit of another count's synchronizer would not be caught.
+* Mutant 107 of the seed-2 draw (lane_zero never reset) is judged equivalent
+  by argument only, and mutant 1 partly so. A k-induction of two whole copies
+  of jd_substitution was tried and did not close.

@@ -1483,6 +1483,40 @@ module nagoya_jd_tb;
     push_estimate(82, BASE, 2);
     wait_frame(82);
 
+    // With the slot queued the engine clock runs, no frame is held and no tap word is parked, so est_ready must
+    // stay high until the first tap word of the new frame has moved.
+    note("new first word after a pause in mid-frame, sent at full rate");
+    begin
+      int empty;
+      int edges;
+      empty = header_only_slot(MIXED);
+      expect_tag(85, MIXED, empty, MUST);
+      send_slot(85, MIXED, empty, FAST);
+      wait_us(5.0);
+      estimate_words_taken = 0;
+      push_estimate(85, JUNK, 2, 0, 6);
+      wait (estimate_words_taken == 6);
+      wait (!estimate_busy);
+      repeat (20) @(posedge core_clk);
+      #1;
+      edges = 0;
+      for (int w = 0; w < EST_WORDS; w++) begin
+        est_valid = 1'b1;
+        est_first = w == 0;
+        est_data = est_of(MIXED, empty, w, 85);
+        do begin
+          @(posedge core_clk);
+          edges++;
+        end while (est_ready !== 1'b1);
+        if (w == 3 && edges != 4)
+          fail($sformatf("restarted frame: words 0 to 3 took %0d core_clk edges at full rate, 4 expected", edges));
+        #1;
+      end
+      est_valid = 1'b0;
+      est_first = 1'b0;
+      wait_frame(85);
+    end
+
     note("core reset with a soft frame half read");
     expect_tag(83, BASE, 3, MAY);
     expect_tag(84, BASE, 0, MUST);
@@ -1503,7 +1537,7 @@ module nagoya_jd_tb;
     wait_frame(84);
 
     // Resets must not count events of their own
-    expect_done = 3;
+    expect_done = 4;
     check_counters("link resets");
   endtask
 
@@ -1710,6 +1744,47 @@ module nagoya_jd_tb;
     expect_irq(1'b0, "all cleared");
     expect_register(IRQ_STATUS, 32'h0, "all cleared");
     poll_status(32'h3, 32'h0, 20.0, "idle");
+
+    // Bit 11 of a count's Gray code is set from 2048 to 6143 events, so the discards take EST_DISCARDED there.
+    note("bus reset in shift mode with hclk stopped, EST_DISCARDED above 2048");
+    begin
+      int empty;
+      empty = header_only_slot(MIXED);
+      expect_tag(104, MIXED, empty, MUST);
+      send_slot(104, MIXED, empty, FAST);
+      for (int k = 0; k < 2048; k++) push_estimate(103, JUNK, k % 4);
+      push_estimate(104, MIXED, empty);
+      wait_frame(104, 3000.0);
+      expect_done++;
+      expect_discarded += 2048;
+      check_counters("2048 estimates discarded");
+
+      // Keep hclk stopped over the whole reset, so that the synchronizers see no edge while hresetn is low
+      stop_hclk();
+      test_mode = 1'b1;
+      #(2.0 * HCLK_PERIOD);
+      hresetn = 1'b0;
+      #(5.0 * HCLK_PERIOD);
+      hresetn = 1'b1;
+      #(2.0 * HCLK_PERIOD);
+      hclk_run = 1'b1;
+      queue_read(IRQ_STATUS);
+      queue_read(EST_DISCARDED);
+      queue_read(SLOTS_DONE);
+      run_bus();
+      if (bus_read_data[0] !== 32'h0 || bus_read_data[1] !== 32'h0 || bus_read_data[2] !== 32'h0)
+        fail($sformatf("shift-mode bus reset in an hclk stop: IRQ_STATUS %h, EST_DISCARDED %h, SLOTS_DONE %h, %s",
+                       bus_read_data[0], bus_read_data[1], bus_read_data[2], "all 0 expected"));
+      repeat (4) @(posedge hclk);
+      #1;
+      test_mode = 1'b0;
+      expect_done = 0;
+      expect_dropped = 0;
+      expect_skipped = 0;
+      expect_discarded = 0;
+      expect_register(IRQ_STATUS, 32'h0, "after the shift-mode bus reset");
+      check_counters("after the shift-mode bus reset");
+    end
   endtask
 
   // Configuration snapshot
