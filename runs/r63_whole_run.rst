@@ -117,8 +117,11 @@ its three routes and routed clean each time::
 The two nets left are u_sym's din0[0] and din0[12] on met4 (partial area ratios 1,891 and 1,492).
 An STA of this database with its extraction (a script outside the flow, func mode, slow and fast
 corners) read setup -0.116 ns, TNS -0.139 ns, hold +0.089 ns (r61 at the same point: -0.251 ns), and
-seven pins over the 1 ns slew limit at ss: the rx_clk input net at 1.39 ns, which the antenna stage
-gave a diode (ANTENNA_7), and four pins at 1.01 to 1.02 ns.
+seven pins over the 1 ns slew limit at ss: the rx_clk input net at 1.39 ns, and four pins at 1.01 to
+1.02 ns. (Correction, from reading r63's databases later: the diode on that net, ANTENNA_7, came from the
+routing stage's antenna repair at global route, and the slew comes from the port's driver, the SDC's
+buf_2, on the 885 um wire to the rx_clk tree's root buffer, which was already 1.38 ns when the
+functional round began. See record r65.)
 
 The shift round (hold -0.870 ns before, 12 hold buffers, 222 nets routed again with the reset nets)
 routed clean, and its antenna stage left one net over the ratio (u_sym's din0[0]) after three rounds,
@@ -138,10 +141,11 @@ gave::
    PASS  corners      12 of 12 items passed, 678 s
 
 Against r61: setup at ss -0.127 ns at 2 endpoints against -0.259 ns at 18, better; slew 5 pins at ss with
-the worst at 1.388 ns (rx_clk's input net, which now carries an antenna diode) against 2 pins at 1.014
-ns, worse; antenna 1 net against 0, worse. Both are new misses of the changed layout, not yet repaired:
-the diode on rx_clk's input net comes from the functional antenna stage, and u_sym's din0[0] kept its
-ratio through three antenna rounds in each stage.
+the worst at 1.388 ns (rx_clk's input net) against 2 pins at 1.014 ns, worse; antenna 1 net against 0,
+worse. Both are new misses of the changed layout, not yet repaired: the rx_clk tree's root buffer stands
+885 um from its port, which drives that wire from the SDC's buf_2 (first written here as a diode from the
+functional antenna stage; the diode came from the routing stage and adds little), and u_sym's din0[0]
+kept its ratio through three antenna rounds in each stage.
 
 The picture
 r63_layout_routed.png beside this record is r63's final GDS (``flow/routed_picture.py``).
