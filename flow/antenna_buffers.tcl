@@ -69,10 +69,10 @@ proc buffer_macro_pins {block pins prefix} {
       [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
     lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
     incr index
-    set buffer [odb::dbInst_create $block $master antenna_buffer_${prefix}_$index]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block antenna_buffer_${prefix}_${index}_net]
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     $iterm disconnect
@@ -82,7 +82,7 @@ proc buffer_macro_pins {block pins prefix} {
     }
     lappend added $buffer
     lappend nets $net $output
-    puts "antenna buffer [$buffer getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], taken off [$net getName]"
+    puts "buffer [$buffer getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], taken off [$net getName]"
   }
   set locked {}
   foreach inst [$block getInsts] {

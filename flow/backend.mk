@@ -17,7 +17,7 @@ TIMING_REPORTS = $(foreach m,$(VIEW_MODES),$(foreach c,$(REPORT_CORNERS),$(FLOW_
 HANDOFF = $(FINAL_FILES) $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(NETLISTS) $(BOUNDARY_SDCS) \
           $(TIMING_REPORTS)
 
-.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift routed-picture gds lef liberty netlist spef sdc \
+.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift eco-pins routed-picture gds lef liberty netlist spef sdc \
   timing-reports timing-reports-fault integration-figures
 
 # Clock tree
@@ -46,7 +46,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	  -e "s|')</layer-map>|';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')</layer-map>|" \
 	  $< > $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_eco_shift.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_5_eco_pins.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
 	@echo "== fill, final database and GDS"
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_final.log
 	test -f $(FLOW_OUT)/6_final.gds
@@ -145,10 +145,12 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 # Scripted ECO on the routed database
 # Each round reads the parasitics extracted beside it and routes the touched nets again. The functional
 # round repairs slew, setup and hold, and the shift round repairs the hold and removal misses of shift
-# mode on top of it. The final stage starts from the shift round's database. Extraction runs in a
+# mode on top of it. A last stage buffers SRAM inputs still near the slew limit, and the final stage
+# starts from its database. Extraction runs in a
 # session of its own, since the router misread the wires that extraction had rewritten (run r20).
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco-shift: $(FLOW_OUT)/5_4_eco_shift.odb
+eco-pins: $(FLOW_OUT)/5_5_eco_pins.odb
 
 # Parasitics of each routed database for the ECO, extracted in a session that writes no database
 ECO_SPEFS = $(foreach c,ss_100C_1v60 ff_n40C_1v95,$(FLOW_OUT)/$(1)_$(c).spef)
@@ -182,6 +184,13 @@ $(FLOW_OUT)/5_4_eco_shift_route.odb: $(FLOW_OUT)/5_3_eco.odb $(call ECO_SPEFS,5_
 $(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_4_eco_shift_route.odb flow/eco_antenna.tcl flow/antenna_buffers.tcl flow/wire_reach.tcl flow/reset_wires.tcl
 	@echo "== antenna repair of the ECO route, shift mode"
 	ECO_NAME=5_4_eco_shift $(BACKEND_OPENROAD) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_OUT)/5_4_eco_shift_antenna.log
+	test -f $@
+
+# Buffer the SRAM inputs that both rounds left near the slew limit, timed on the functional round's
+# extraction
+$(FLOW_OUT)/5_5_eco_pins.odb: $(FLOW_OUT)/5_4_eco_shift.odb $(call ECO_SPEFS,5_3_eco) flow/eco_pins.tcl flow/antenna_buffers.tcl flow/wire_reach.tcl flow/reset_wires.tcl flow/parasitics.tcl constraints/func.sdc
+	@echo "== SRAM input pins near the slew limit"
+	PINS_SOURCE=5_4_eco_shift PINS_SPEF=5_3_eco PINS_NAME=5_5_eco_pins $(BACKEND_OPENROAD) flow/eco_pins.tcl 2>&1 | tee $(FLOW_OUT)/5_5_eco_pins.log
 	test -f $@
 
 # Layout picture of the routed design

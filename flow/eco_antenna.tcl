@@ -38,7 +38,7 @@ foreach round {1 2 3 4 5} {
     set pins [macro_antenna_pins $flow_out/reports/${eco_name}_antennas.rpt]
     if {[llength $pins] == 0} break
     global_route -start_incremental
-    set nets [buffer_macro_pins $block $pins $eco_name]
+    set nets [buffer_macro_pins $block $pins antenna_buffer_$eco_name]
     global_route -end_incremental -congestion_iterations 0 -allow_congestion
     puts "antenna round 4: [llength $pins] SRAM pins buffered, [llength $nets] nets to route again"
   } elseif {$round == 2} {
