@@ -13,16 +13,15 @@ covers it.
 Runs named ``test=...`` are runs of the top-level testbench. The other checks
 are the clock-stop script, the insertion script and the floorplan check script,
 which measure what the sign-off command does not, and the reference model's
-report. The testbench results are those of the sign-off of the release run
-r61, which ran the twelve testbench runs on the RTL of release 1.0 with
-Verilator 5.046. The clock-stop script passes on that RTL and on the final
-netlist of r61. The crossings were changed after release 1.0, and rows R7,
-R13, R14 and R16 stay open until a sign-off run of the changed RTL. The
-insertion script and the sign-off, which gives the sign-off checks named here,
-ran on the routed layout of r61 (``make signoff`` from a clean checkout, both
-ECO rounds). With the project's pending list the sign-off of that
-layout ends in SIGNOFF OPEN, with slack and electrical open.
-The floorplan check runs in every CI run on the placed
+report. The testbench results are those of the sign-off of run r65, which
+ran the twelve testbench runs on the RTL of release 1.1 (the crossings changed
+after release 1.0) with Verilator 5.046. The clock-stop script passes on that
+RTL and on the final netlist of r65. The insertion script and the sign-off,
+which gives the sign-off checks named here, ran on the routed layout of r65
+(``make signoff``, both ECO rounds and the pin stage). With the project's
+pending list the sign-off of that layout fails only in the clock rules (one
+clock pin's slew at tt), the die area goal and the core_clk insertion and skew
+caps, which are pending rows. The floorplan check runs in every CI run on the placed
 design of the floorplan under the routed layout, and passed at commit 392568a.
 The model figures come from the reference model's report.
 
@@ -77,7 +76,7 @@ The model figures come from the reference model's report.
      - serious
      - The chip writer and port 0 of each receive buffer run on rx_clk. Buffer ownership crosses as a fill toggle and a release toggle per buffer, each read on the far side's own clock, so a completed slot or a released buffer needs no further edge of the other clock. An rx reset frees only the buffer being written.
      - test=clock_stop (core_clk stopped for more than 10 us in mid-slot, bit-exact) and the clock-stop script
-     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, test=clock_stop passes, and the clock-stop script passes on the RTL and on the r61 final netlist.
+     - both pass: test=clock_stop in the sign-off of r65, and the clock-stop script on the RTL and on the r65 final netlist.
    * - R8
      - Releasing rx_rst_n while rx_clk was stopped needed two rx_clk edges, so a strobe on the first chips after the restart was lost.
      - minor
@@ -95,13 +94,13 @@ The model figures come from the reference model's report.
      - serious
      - No unit gates. The core_clk pin is on the east edge, and the trunk and spines run on the upper layers (met3 and met4) with clkbuf_16 about every millimetre, estimated at 2.8 ns.
      - insertion script on the routed layout at the slow corner
-     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report on the routed layout of r61 gives 3.578 ns with 0.728 ns skew at the slow corner, over both caps, and 1.984 ns with 0.408 ns at the typical corner (r49: 3.588 ns and 0.720 ns, r37: 3.586 ns and 0.720 ns) (r18 route before the ECO: 3.581 ns and 0.716 ns, r14: 4.225 ns and 0.911 ns). Five other tree designs measured at the clock tree stage did no better (specification, core_clk tree).
+     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report on the routed layout of r65 gives 3.466 ns with 0.629 ns skew at the slow corner, over both caps, and 1.941 ns with 0.366 ns at the typical corner (r61: 3.578 ns and 0.728 ns, r49: 3.588 ns and 0.720 ns, r37: 3.586 ns and 0.720 ns) (r18 route before the ECO: 3.581 ns and 0.716 ns, r14: 4.225 ns and 0.911 ns). Five other tree designs measured at the clock tree stage did no better (specification, core_clk tree).
    * - R11
      - Port 1's read data leave the top edge of a receive buffer, north or south, not toward the engine, and the 0.028 pF that the macro can drive allows about 120 um of wire.
      - minor
      - Port 1 capture registers sit in gaps of at least 150 um above and below the receive buffers, within 100 um of the pins.
      - floorplan check script and the electrical check of the sign-off
-     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um, CI run at 392568a). In the sign-off of r61 the capacitance check finds no excess at any corner; the largest receive-buffer load is u_rx_buf1's dout1[1] at 8.681 fF at tt against 27.56 fF (r49: one excess at each corner, u_col1's dout1[1] at 40.85 fF at the slow corner).
+     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um, CI run at 392568a). In the sign-off of r65 the capacitance check finds no excess at any corner (the largest receive-buffer load was not read again; in r61 it was u_rx_buf1's dout1[1] at 8.681 fF at tt against 27.56 fF) (r49: one excess at each corner, u_col1's dout1[1] at 40.85 fF at the slow corner).
    * - R12
      - After a core reset the slot counter was reloaded from the next estimate header. If that estimate belonged to a slot already lost in the reset, the counter locked one slot behind, and every later slot was detected with the wrong estimate.
      - serious
@@ -113,13 +112,13 @@ The model figures come from the reference model's report.
      - serious
      - Buffer ownership is reset by the core reset alone, on the receive side through a synchronizer on rx_clk. An rx reset clears only the writer's state, so every complete slot is kept, whatever core_clk does.
      - test=reset_each, test=reset_all
-     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, both pass.
+     - both pass in the sign-off of r65.
    * - R14
      - The reset of one domain cleared the near flops of a crossing in another domain asynchronously, while that domain's logic was running on them, which could corrupt a transfer or leave a handshake one-sided.
      - serious
      - Every flop is reset by its own domain's reset, except the receive side's buffer ownership (core reset) and the event counts in the core and receive domains (hclk reset), which take that reset through a synchronizer on their own clock, so both ends of those crossings are cleared together. The writer's held levels, each drop and each core event pass one register into the reset domain that uses them, because the other reset can change them at any moment. Every crossing protocol returns to idle by itself after either side is reset.
      - test=reset_each, test=reset_all and the crossings check of the sign-off
-     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, both pass, and the crossings check of the r61 sign-off passes (63 crossings, none unlisted, structure only).
+     - both pass in the sign-off of r65, and so does its crossings check (12 of 12 items, structure only).
    * - R15
      - A valid/ready transfer between an ungated link and the gated engine could complete on one side only when the gate closed, so a word was lost or repeated.
      - serious
@@ -131,4 +130,4 @@ The model figures come from the reference model's report.
      - serious
      - The core keeps its configuration in ungated registers and uses it without waiting. It takes SCRAMBLE and TRACK_STEP from the registers whenever their write count has been still for four core_clk edges and two samples agree, with no handshake, so it follows the registers whether hclk runs or not.
      - test=config, test=reset_each, test=reset_all, test=clock_stop
-     - open until a sign-off run of the changed crossings. On the RTL of release 1.0, all pass.
+     - all pass in the sign-off of r65.

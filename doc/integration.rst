@@ -10,34 +10,31 @@ the north edge. The port and register behaviour is given in the interface
 specification, and these notes cover what you need to place, clock, reset,
 supply and test the block in the chip.
 
-This is release 1.0, and the block is not signed off. The release run r61
-rebuilt the layout with ``make signoff`` from a clean checkout in one
-uninterrupted command, through both ECO rounds, and the sign-off of its layout
-with the project's pending list ends ``SIGNOFF OPEN``. These items are open:
+This is release 1.1, and the block is not signed off. Run r65 rebuilt the
+layout of release 1.1 with ``make signoff`` from the clock tree on, through
+both ECO rounds and the pin stage, and its sign-off passes every check except
+these, which stay open:
 
-* Setup at the slow corner in functional mode (-0.259 ns, 18 endpoints, from
-  the substitution unit to the lanes' operand registers).
-* The core_clk tree, with 3.578 ns insertion and 0.728 ns skew at the slow
+* One register clock pin over the 150 ps clock-slew rule at the typical corner
+  (u_rx_buf1's port0_read_data[20] at 241.7 ps, on a level-2 net of the
+  rx_clk tree).
+* The core_clk tree, with 3.466 ns insertion and 0.629 ns skew at the slow
   corner against 3.0 ns and 0.6 ns.
-* 2 pins over the 1 ns slew limit at the slow corner (1.014 ns, one net in the
-  operand buffer); no capacitance excess.
+* The die area, 6,045,705 um2 (2,357.0 x 2,565.0 um) against at most
+  6,010,000 um2. Release 1.0's die was 2,350.1 x 2,556.8 um, so plan for the
+  larger outline.
 
-Every hold and removal check meets in both modes at every corner, and DRC, LVS,
-routing, antenna, parasitics, IR drop, gate-level simulation, equivalence,
-crossings and the clock rules pass. The setup miss means that the block must
-not be run at 75 MHz at the slow corner. At the typical and fast corners every
-setup check meets (+5.054 ns and +5.416 ns in the sign-off).
+Setup and hold meet in both modes at every corner. At the slow corner the
+functional setup slack is +0.0005 ns, so the block runs at 75 MHz at ss with
+no margin left. No pin breaks the slew or capacitance limits, no net the
+antenna rule, and DRC, LVS, routing, parasitics, IR drop, gate-level
+simulation, equivalence and crossings pass.
 
 Every figure below names the run that made it, and the views you receive are
 built from the same final database. Treat every figure as provisional until a
-sign-off run passes.
-
-The crossings between the clock domains have changed in the RTL since release
-1.0, and the ports, the register map and the floorplan have not. The behaviour
-in the sections Resets and Clock stops is that of the changed RTL. The layout
-of the changed RTL is not finished, so the hand-off views and every layout
-figure in these notes still come from r61, on the RTL of release 1.0. Expect a
-new set of views once the changed RTL has been laid out and signed off.
+sign-off run passes. Release 1.0 (run r61) had the same ports, register map and
+floorplan. Release 1.1 changes the crossings between the clock domains, and
+the sections Resets and Clock stops give their behaviour.
 
 
 Connections and pins
@@ -212,7 +209,7 @@ request, and no pulse is ever truncated. The request is the core_clk edge at
 which the wake condition is registered in the core domain, or for a cleared
 halt the edge at which the halt synchronizer's output falls. The clock-stop
 check measured 2 cycles over 45 restarts, with none truncated, on the RTL and
-on the final netlist of the release run r61.
+on the final netlist of run r65.
 
 You can also stop any of the three clocks from outside, for any length,
 without losing or duplicating a chip or a symbol, under these rules.
@@ -276,7 +273,7 @@ the chains. The tester budget is 20 ns on every port in shift, 40% of the
 test period, and the table below gives the slack of every port in shift
 mode. Setup, hold and removal in shift mode meet at both corners (the shift
 rows of the hand-off timing reports in the next section). The scan shift check
-traced and shifted all eight chains on the final database of r61.
+traced and shifted all eight chains on the final database of r65.
 
 .. include:: figures/ports_shift.rst
 
@@ -297,9 +294,9 @@ corners therefore uses that view with a 10% derate on the macros, and these
 figures are estimates:
 
 * The slack of every path that starts or ends at an SRAM pin, at ss and ff.
-  On the final database of r61 with its slow-corner extraction, report_checks
-  from the SRAM instances gives 4.573 ns of setup slack at ss (a u_rx_buf1 read
-  into its capture register), and to them 1.225 ns (u_band0's addr0[5]).
+  On the final database of r65 with its slow-corner extraction, report_checks
+  from the SRAM instances gives 5.06 ns of setup slack at ss (a u_col0 read
+  into its capture register), and to them 1.80 ns (u_band0's addr0[6]).
 * The Liberty timing models at ss_100C_1v60 and ff_n40C_1v95, wherever an arc
   passes an SRAM.
 * The SRAM share of the power (power table), and so the total.
@@ -365,4 +362,4 @@ that the budgets keep counting from that arrival.
 A timing report fails when a file that it reads is missing or when a section
 comes out empty, for example a reset pin with no check. ``make
 timing-reports-fault`` shows both cases failing. Short excerpts of the reports
-of the release run r61 are kept with the run records.
+of run r65 are kept with the run records.

@@ -69,3 +69,9 @@ r62_eco_margins,eco,-0.189,-0.2,0.053,,0,,,trial on r61 route (6 threads): funct
 r63_whole_run,final stage,-0.593,-4.6,0.087,244,0,,95064,make signoff of the changed crossings (cf0ebe8; restarted once at 17:34); figures are the extracted route before the ECO; routing 0 violations; functional ECO round stopped twice on DRT-1231 at a RESET_B pin (with and without margins); with the 191 reset nets routed again it routed 1143 nets to 0 violations (estimate +0.182 ns before routing); antenna stage stopped on DRT-1231 and its same-session fallback stalled at 246 violations; resumed from the antenna stage with the reset wires removed ahead of every ECO route (1667536); see the record for how far it got
 r63_eco_trials,eco,,,,,,,,trials on a copy of r63's functional round before its route (6 and 8 threads): pin_access first and -min_access_points 6 stop on the same DRT-1231; -no_pin_access stops on an assertion; removing one flop's nets reaches 40% and stops on two other RESET_B pins; removing all 178 reset nets' wires passes (125 violations at iteration 10 when stopped)
 r63_subset,sign-off groups,-0.127,-0.157,,,0,,95064,signoff run --only slack electrical antenna corners crossings on r63 final database from the project checkout (12 jobs): setup -0.127 ns at 2 endpoints; 5 slew pins at ss up to 1.388 ns (rx_clk input net with an antenna diode); 1 antenna net (u_sym din0[0]); crossings and corners pass; whole sign-off not run
+r63_antenna_buffer_trial,eco,,,,,0,,,trial outside the flow (6 threads) of the antenna stage's buffer round on r63's shift-round result: 1 SRAM pin (u_sym din0[0]) buffered 12 um from the pin; 0 routing violations and 0 nets over the antenna ratio
+seed2_mutants,sign-off groups,,,,,,,,signoff run --only mutants --seed 2 on cb7c501 (6 jobs): 27 of 30 and 15 of 20 caught with 8 survivors; two now caught by new testbench steps and two proved equivalent (verification notes)
+r65_pin_trial,eco,0.005,0.0,0.084,,0,,,trial outside the flow (6 threads) of flow/eco_pins.tcl on r65's functional-round database: 3 SRAM pins over 0.9 ns (1.208 0.931 0.916 ns) buffered; 118 diodes removed; 2 repeaters; 0 routing violations and 0 antenna nets after one diode round; own STA with its extraction: setup +0.005 ns hold +0.084 ns and no slew pin
+r65_whole_run,sign-off,0.0005,0.0,0.044,244,0,807820,95169,make signoff at f8f4c74 from the clock tree on in a copy of r63's build (placement and earlier unchanged); clkbuf_8 at the hclk and rx_clk ports; route 0 violations after 15 iterations; functional round -0.474 ns before and 1067 nets rerouted; antenna buffer on u_sym din0[12]; pin stage 3 SRAM pins; sign-off FAIL with the old pending list: slack and electrical pass every item; clocks 1 pin 241.7 ps at tt; die area 6045705 um2 over 6010000; routing rule check killed for memory beside the record run
+r65_record,sign-off,0.0005,0.0,0.044,,0,807820,95169,signoff run --record on r65's layout from the project's checkout (6 jobs) beside the make's own; renewed runs/signoff.csv; SIGNOFF FAIL with the old pending list (slack electrical clocks goals); routing drc lvs antenna crossings gatesim equiv pass
+r65_groups,sign-off groups,0.0005,,,,,,,signoff run --only clocks electrical slack with the present pending list on r65's layout (4 jobs): electrical PASS slack PASS clocks OPEN
