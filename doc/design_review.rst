@@ -40,7 +40,7 @@ The model figures come from the reference model's report.
      - serious
      - Halt has its own two-flop synchronizer into the clock control. The engine stops for halt only at a window boundary with nothing in flight. Every signal from the gated engine to ungated logic is a level under a handshake.
      - test=halt, idle and busy, bit-exact, and the clock-stop script
-     - test=halt passes, and the clock-stop script passes (30 stops of each clock, 45 restarts of the engine clock, first pulse 2 cycles after each request, on the RTL and on the r61 final netlist)
+     - test=halt passes, and the clock-stop script passes (30 stops of each clock, first pulse 2 cycles after each request; 50 restarts on the RTL and on the r65 final netlist, 45 on release 1.0 and r61)
    * - R2
      - Windows solved in time order carried taps tracked on chips far from the midamble into window 2, whose tap error came to about twice that of the link estimate, and window 1's residual took in the uncancelled midamble.
      - serious

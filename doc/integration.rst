@@ -208,7 +208,7 @@ The first full gated pulse follows within 4 core_clk cycles of the restart
 request, and no pulse is ever truncated. The request is the core_clk edge at
 which the wake condition is registered in the core domain, or for a cleared
 halt the edge at which the halt synchronizer's output falls. The clock-stop
-check measured 2 cycles over 45 restarts, with none truncated, on the RTL and
+check measured 2 cycles over 50 restarts, with none truncated, on the RTL and
 on the final netlist of run r65.
 
 You can also stop any of the three clocks from outside, for any length,
@@ -273,7 +273,10 @@ the chains. The tester budget is 20 ns on every port in shift, 40% of the
 test period, and the table below gives the slack of every port in shift
 mode. Setup, hold and removal in shift mode meet at both corners (the shift
 rows of the hand-off timing reports in the next section). The scan shift check
-traced and shifted all eight chains on the final database of r65.
+traced and shifted all eight chains on the final database of r65, and failed
+because 16 flops are on no chain: u_rx_writer's buffer_tag registers (rx_clk),
+which synthesis maps to an enable flop that the scan replacement does not take.
+Expect those 16 flops to be uncovered by scan test in release 1.1.
 
 .. include:: figures/ports_shift.rst
 

@@ -135,3 +135,31 @@ open: the first needs an ECO that moves one clock pin to a leaf net, the second 
 floorplan with the core held at release 1.0's size.
 
 The picture r65_layout_routed.png beside this record is r65's final GDS (``flow/routed_picture.py``).
+
+Own checks
+----------
+
+After the sign-off, ``make signoff`` ran the clock report and the own checks. The clock report at ss
+gives core_clk 3.466 ns insertion and 0.629 ns skew (FAIL against 3.0 and 0.6 ns), hclk 2.933 and
+0.076 ns, and rx_clk 3.080 and 0.423 ns; tt and ff pass. The scan shift check failed::
+
+   ERROR netlist: sky130_fd_sc_hd__edfxtp_1 u_rx_writer/buffer_tag[0]$_DFFE_PP_ is neither a scan flop nor a synchronizer flop
+   (and the same for the other 15 bits)
+   chain 0..7: traced at 1177, 1178, 1177, 1178, 1177, 1178, 128 and 185 flops; 0 of 1242 bits wrong in each
+   FAIL scan_shift: 16 errors (16 in the trace, 0 in the shift) (155 s)
+
+u_rx_writer's buffer_tag registers, new with the mended crossings, have an enable and no reset.
+Synthesis maps them to edfxtp_1, and the floorplan's scan replacement takes only the df* cells, so they
+are on no chain (r63 has the same). The make stopped there, so the clock-stop check on the final netlist
+was run afterwards with ``make -k check-clock-stop check-clock-stop-netlist`` in the same clone.
+
+That check first stopped on its own cell-model check, since the final netlist now holds
+sky130_fd_sc_hd__edfxtp_1 (the buffer tags) and the check had no model for it::
+
+   FAIL cell models: sky130_fd_sc_hd__edfxtp_1 is a state table in .../sky130_fd_sc_hd.v, with no own model before it
+
+With a model of that cell added to tests/clock_stop/flop_models.sv (copied into the clone, then
+committed), it passed on the RTL and on r65's final netlist, 30 stops of each clock and 50 restarts of
+the engine clock with the first pulse 2 cycles after each request (seed 1). The four-state and Cholesky
+latency checks, which ``make signoff`` did not reach, passed on the RTL from the project's checkout
+(``cholesky_latency_cycles 8``).

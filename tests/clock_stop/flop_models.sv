@@ -80,4 +80,13 @@ module sky130_fd_sc_hd__sdfstp_4 (output logic Q, input logic CLK, input logic D
   `FLOP_WITH_RESET(SET_B, 1'b1, SCE ? SCD : D)
 endmodule
 
+// Enable flop without reset (the receive writer's buffer tags)
+module sky130_fd_sc_hd__edfxtp_1 (output logic Q, input logic CLK, input logic D, input logic DE);
+  always_ff @(posedge CLK) begin
+    if (DE) begin
+      Q <= D;
+    end
+  end
+endmodule
+
 `undef FLOP_WITH_RESET

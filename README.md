@@ -33,9 +33,9 @@ Each run is listed in [runs/runs.csv](runs/runs.csv) with a record beside it. Te
 | port registers near their mean (sign-off rule) | 1.5 ns in shift | 0.409 ns at ss | r65 |
 | slew and capacitance (Liberty and SDC) | no excess | no excess at any corner | r65 |
 | antenna rule | no violation | 0 nets | r65 |
-| engine clock restart | first full pulse within 4 cycles, none truncated, over at least 30 restarts in one slot | 2 cycles over 45 restarts, with 30 stops of each clock, none truncated and every soft word bit-exact, on the RTL and on the r61 final netlist (seed 1) | r61, clock-stop check |
-| Cholesky column latency | at most 8 core cycles | 8 cycles | r61, `tests/cholesky_latency` |
-| scan shift | every chain shifts | 8 chains traced and shifted at their lengths on the r61 final database | r61, scan shift check |
+| engine clock restart | first full pulse within 4 cycles, none truncated, over at least 30 restarts in one slot | 2 cycles over 50 restarts, with 30 stops of each clock, none truncated and every soft word bit-exact, on the RTL and on the r65 final netlist (seed 1) | r65, clock-stop check |
+| Cholesky column latency | at most 8 core cycles | 8 cycles | RTL of release 1.1, `tests/cholesky_latency` |
+| scan shift | every chain shifts, every flop but the synchronizers on a chain | the 8 chains trace and shift at their lengths, but 16 flops are off the chains (u_rx_writer's buffer_tag, mapped to edfxtp_1, which the floorplan's scan replacement skips); missed | r65, scan shift check |
 | static IR drop, each rail | at most 3% | 0.034% (0.62 mV, VSS) | r65 |
 | power | (reported) | 111.4 mW at the workload (clock 19.1 mW), 51.3 mW of it the SRAMs (32.0 mW of that assumed at 4 mW each) | r65 |
 | utilization at the floorplan | 46% | 45.97% | r65 (floorplan of r63) |
@@ -141,7 +141,10 @@ read the pending list of before r65, so it ended SIGNOFF FAIL in slack and elect
 nothing left under them (now removed), and in clocks and goals. A run of the clocks, electrical and slack groups with
 the present list gives PASS, PASS and OPEN. The sign-off inside `make signoff` gave the same, except that one of its
 routing rule checks was killed for memory while the other sign-off ran beside it. A whole sign-off with the present
-pending list was not run. The own checks on r65 are given in its record. Placement regions that pulled the substitution unit and the links east made
+pending list was not run. Of the own checks on r65, the clock report misses the core_clk caps at the slow corner and
+the scan shift check fails on 16 flops off the chains (both listed below). The clock-stop check passes on the RTL
+and on the final netlist (50 restarts, first pulse 2 cycles after each request), once the check has a model of the
+enable flop that the mended crossings brought in; the four-state and Cholesky latency checks pass on the RTL. Placement regions that pulled the substitution unit and the links east made
 global routing longer and more congested (run r23), so the central placement stays.
 
 r65 against r61, the run of release 1.0: setup at the slow corner +0.0005 ns against -0.259 ns, slew pins 0 against 2,
@@ -151,6 +154,10 @@ capacitance margins and a 0.2 ns setup margin (trial r62), and the route before 
 
 Open, each with its figure above and a row in [signoff/pending](signoff/pending):
 
+- 16 flops off the scan chains: u_rx_writer's buffer_tag registers of the mended crossings have an enable and no
+  reset, synthesis maps them to edfxtp_1, and the floorplan's scan replacement takes only the df* cells, so the scan
+  shift check fails its trace on them (the eight chains themselves shift correctly). Taking the enable flops into
+  the scan replacement, the chain stitching and the trace needs a new whole run, not made;
 - the die area: 6,045,705 um² against at most 6,010,000. The floorplan sizes the core for 46% utilization, and the
   cells of the mended crossings (15,858 um² more than at the freeze) grew it. Holding the core at release 1.0's size
   (47.0% utilization) is a floorplan change that needs a new whole run, not made;
