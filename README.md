@@ -9,7 +9,7 @@ tree to GDS with its hand-off views, in a copy of r63's build whose earlier stag
 its sign-off passes every check but two: setup now meets at the slow corner (+0.0005 ns), no pin breaks the slew or
 capacitance limits and no net the antenna rule, but one register clock pin breaks the 150 ps clock-slew rule at tt
 (241.7 ps), and the die has grown over its 6,010,000 um² goal (6,045,705 um²). The clock report misses the core_clk
-insertion and skew caps. Every miss is listed below and in
+insertion and skew caps, and the scan shift check finds 16 flops off the chains. Every miss is listed below and in
 [signoff/pending](signoff/pending). The figures come from r65 (record [runs/r65_whole_run.rst](runs/r65_whole_run.rst)).
 Release 1.0 came from run r61 at commit 8350f53 (record [runs/r61_whole_run.rst](runs/r61_whole_run.rst)).
 
@@ -144,15 +144,17 @@ routing rule checks was killed for memory while the other sign-off ran beside it
 pending list was not run. Of the own checks on r65, the clock report misses the core_clk caps at the slow corner and
 the scan shift check fails on 16 flops off the chains (both listed below). The clock-stop check passes on the RTL
 and on the final netlist (50 restarts, first pulse 2 cycles after each request), once the check has a model of the
-enable flop that the mended crossings brought in; the four-state and Cholesky latency checks pass on the RTL. Placement regions that pulled the substitution unit and the links east made
-global routing longer and more congested (run r23), so the central placement stays.
+enable flop that the mended crossings brought in; the four-state and Cholesky latency checks pass on the RTL.
+Placement regions that pulled the substitution unit and the links east made global routing longer and more congested
+(run r23), so the central placement stays.
 
 r65 against r61, the run of release 1.0: setup at the slow corner +0.0005 ns against -0.259 ns, slew pins 0 against 2,
-antenna nets 0 against 0, core_clk insertion and skew at ss 3.466 and 0.629 ns against 3.578 and 0.728 ns, and one
-clock pin over the clock-slew rule at tt against none. The functional ECO round now repairs with 10% slew and
+antenna nets 0 against 0, core_clk insertion and skew at ss 3.466 and 0.629 ns against 3.578 and 0.728 ns, but one
+clock pin over the clock-slew rule at tt, a die 0.6% over its goal and 16 flops off the scan chains, where r61 had
+none of these. The functional ECO round now repairs with 10% slew and
 capacitance margins and a 0.2 ns setup margin (trial r62), and the route before it read -0.474 ns (r61: -0.538 ns).
 
-Open, each with its figure above and a row in [signoff/pending](signoff/pending):
+Open, each with its figure above and a row in [signoff/pending](signoff/pending) where the sign-off judges it:
 
 - 16 flops off the scan chains: u_rx_writer's buffer_tag registers of the mended crossings have an enable and no
   reset, synthesis maps them to edfxtp_1, and the floorplan's scan replacement takes only the df* cells, so the scan
@@ -161,7 +163,6 @@ Open, each with its figure above and a row in [signoff/pending](signoff/pending)
 - the die area: 6,045,705 um² against at most 6,010,000. The floorplan sizes the core for 46% utilization, and the
   cells of the mended crossings (15,858 um² more than at the freeze) grew it. Holding the core at release 1.0's size
   (47.0% utilization) is a floorplan change that needs a new whole run, not made;
-
 - one clock pin over the 150 ps clock-slew rule at tt: u_rx_buf1's port0_read_data[20] register at 241.7 ps. The
   tree builder hung it on a level-2 net of the rx_clk tree (809 um, five leaf buffers on it) instead of a leaf, in r63
   as well. Moving its clock pin to the nearest leaf net is an ECO not yet made;
