@@ -290,6 +290,59 @@ clock_tree_synthesis -clk_nets {hclk rx_clk} -root_buf sky130_fd_sc_hd__clkbuf_1
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 
+# Move register clock pins off the inner nets of the hclk and rx_clk trees
+# The tree builder can hang a register on a net that also drives the next level's buffers: in runs r63
+# and r65 one rx_clk register sat on an 809 um level-2 net and saw 242 ps of slew at the typical corner,
+# over the specification's 150 ps. Each such pin goes to the leaf net with the nearest load, so that every
+# register keeps the leaves' depth.
+foreach clock {hclk rx_clk} {
+  set leaf_nets {}
+  set inner_pins {}
+  foreach net [$block getNets] {
+    if {![string match "clknet_*_$clock" [$net getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match "sky130_fd_sc_hd__clkbuf_*" [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0} {
+      lappend leaf_nets $net
+    } else {
+      lappend inner_pins {*}$registers
+    }
+  }
+  foreach iterm $inner_pins {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set from [$iterm getNet]
+    set best ""
+    set best_distance 1e18
+    foreach net $leaf_nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no $clock leaf net for [[$iterm getInst] getName]"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "%s/%s moved from %s to leaf %s (nearest load %.1f um)" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$from getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+  puts "$clock: [llength $inner_pins] register clock pins moved off inner tree nets"
+}
+
 # Drive each receive-buffer rx_clk pin from a buffer of its own
 # Hung straight on the nearest rx_clk leaf, 180 um away, the pin saw 315 ps of slew at the slow corner.
 # A clkbuf_16 at the pin takes its input from the net above that leaf, so the pin keeps the leaves' depth.

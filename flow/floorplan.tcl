@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
 # Replace flops by scan flops
-# Synchronizer flops keep their plain cells and stay off the chains. Each scan input is tied to the flop's
-# own output until the chains are stitched after global placement.
+# Synchronizer flops keep their plain cells and stay off the chains. An enable flop (edfxtp) becomes the
+# enable scan flop (sedfxtp). Each scan input is tied to the flop's own output until the chains are
+# stitched after global placement.
 set synchronizers [dict create]
 foreach name [split [string trim [read [open $flow_out/synchronizer_flops.txt]]] \n] {
   dict set synchronizers $name 1
@@ -18,7 +19,7 @@ foreach name [split [string trim [read [open $flow_out/synchronizer_flops.txt]]]
 set scan_enable [$block findNet scan_en]
 set replaced 0
 foreach inst [$block getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [[$inst getMaster] getName] -> kind]} continue
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [[$inst getMaster] getName] -> kind]} continue
   if {[dict exists $synchronizers [$inst getName]]} continue
   set scan_master [$db findMaster sky130_fd_sc_hd__s$kind]
   if {$scan_master eq "NULL"} {
@@ -58,10 +59,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 46% utilization
+# Size the core for 46.5% utilization
 # The width keeps the plan's aspect unless the south row needs more: three band SRAMs, a 60 um channel
-# and a gap of at least 120 um for the south pins. Width snaps to sites and height to rows.
-set utilization 0.46
+# and a gap of at least 120 um for the south pins. Width snaps to sites and height to rows. At 46% the
+# cells of release 1.1 made a die of 6,045,705 um2 (run r65), over the specification's 6,010,000; 46.5%
+# gives a core a little smaller than release 1.0's 2,328.1 x 2,535.0 um.
+set utilization 0.465
 set plan_aspect [expr {2.45 / 2.25}]
 set band_width 683.1
 set south_row_width [expr {3 * $band_width + 60 + 120}]

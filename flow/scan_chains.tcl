@@ -1,6 +1,6 @@
 # Scan chain stitching
 
-# Group the scan flops by clock domain
+# Group the scan flops (sdf* and the enable scan flops sedf*) by clock domain
 # Six chains shift on core_clk, one on hclk and one on rx_clk. Synchronizer flops have plain cells, so
 # they are neither counted here nor able to end a chain.
 set chain_counts {core_clk 6 hclk 1 rx_clk 1}
@@ -8,7 +8,7 @@ set scan_flops [dict create]
 foreach clock [dict keys $chain_counts] {
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match "sky130_fd_sc_hd__sdf*" [[$inst getMaster] getName]]} {
+    if {[regexp {^sky130_fd_sc_hd__s(e?)df} [[$inst getMaster] getName]]} {
       dict lappend scan_flops $clock $inst
     }
   }

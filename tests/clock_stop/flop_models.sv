@@ -89,4 +89,12 @@ module sky130_fd_sc_hd__edfxtp_1 (output logic Q, input logic CLK, input logic D
   end
 endmodule
 
+// Enable scan flop without reset (the receive writer's buffer tags after scan replacement)
+module sky130_fd_sc_hd__sedfxtp_1 (output logic Q, input logic CLK, input logic D, input logic DE, input logic SCD,
+                                   input logic SCE);
+  always_ff @(posedge CLK) begin
+    Q <= SCE ? SCD : (DE ? D : Q);
+  end
+endmodule
+
 `undef FLOP_WITH_RESET

@@ -30,7 +30,7 @@ def is_flop(base):
 
 
 def is_scan_flop(base):
-    return base is not None and base.startswith("sdf")
+    return base is not None and (base.startswith("sdf") or base.startswith("sedf"))
 
 
 def plain_name(name):
