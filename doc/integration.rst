@@ -178,7 +178,7 @@ est_ready and soft_valid are low during a core reset.
    * - core_rst_n
      - The slot in detection and every queued slot are lost, and both receive buffers are freed at once, even with core_clk or rx_clk stopped. A slot being written goes on and is queued when it completes, unless it completes while core_rst_n is low or at one of the first two rising rx_clk edges after it rises. A soft frame in progress stops, so the demapper must drop a frame that ends early. A partial estimate frame, a whole frame held ahead of its slot and any words in the link are lost, and the link discards words until the next est_first. The core takes SCRAMBLE and TRACK_STEP again within 7 core_clk cycles after the reset ends, with or without hclk, and the halt level is synchronized again. No event count is added or lost.
    * - rx_rst_n
-     - The slot being written is abandoned and only its buffer is freed. Every complete slot is kept, whatever core_clk does (interface specification, section rx reset). No drop count is added or lost.
+     - The slot being written is abandoned and only its buffer is freed. Every complete slot is kept, whatever core_clk does (interface specification, section rx reset). No drop count is added or lost, except for strobes sampled at the last two rx_clk edges before the reset.
    * - hresetn
      - Every register returns to its reset value, so CTRL (and with it a halt), the counters, IRQ_STATUS and irq are cleared, together with the counts on their way to the counters. Detection and both links go on. The core takes the reset values of SCRAMBLE and TRACK_STEP (zero) within 8 core_clk cycles, so write both again after every hclk reset.
 

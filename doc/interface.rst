@@ -589,7 +589,8 @@ A core reset alone does the following.
   first core_clk edge after the reset ends.
 * A slot in detection and every queued slot are lost, and both receive buffers
   are freed at once, even while core_clk or rx_clk is stopped. Nothing is
-  counted for them.
+  counted for them. A strobe sampled at the last rising rx_clk edge before
+  core_rst_n falls may be taken or dropped, and either is correct.
 * A slot being written goes on and is queued when it completes. A slot that
   completes while core_rst_n is low, or at one of the first two rising rx_clk
   edges after it rises, is lost instead and its buffer freed.
@@ -617,8 +618,10 @@ rx_rst_n falls after the fourth rising rx_clk edge after the edge that samples
 its 864th chip, and abandoned if rx_rst_n falls before that edge. If the two
 coincide, the slot may be kept or abandoned, and either is correct.
 
-The stream is ignored during the reset and for 4 rx_clk cycles after it. The
-reset neither adds nor loses a count.
+The stream is ignored during the reset and for 4 rx_clk cycles after it.
+Strobes sampled at the last two rising rx_clk edges before rx_rst_n falls are
+ignored as well, and are not counted. Otherwise the reset neither adds nor
+loses a count.
 
 hclk reset
 ----------
@@ -636,7 +639,7 @@ and TRACK_STEP after every hclk reset to set the values for later slots.
 The counts on their way to the counters are cleared with them, so the counters
 start again from zero. An event is not counted if the edge that the table in
 section Registers gives for it falls while hresetn is low or is one of the first
-two rising edges of its own clock after hresetn rises (rx_clk for a drop,
+three rising edges of its own clock after hresetn rises (rx_clk for a drop,
 core_clk for the other events). Every later event is counted.
 
 The hclk reset ends on the second rising edge of hclk after hresetn rises. The
