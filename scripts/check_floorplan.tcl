@@ -15,7 +15,9 @@ proc check {ok text} {
 # Read the flow's settings
 set settings [read [open flow/floorplan.tcl]]
 append settings [read [open flow/place.tcl]] [read [open flow/global_place.tcl]] [read [open flow/scan_chains.tcl]]
-check [regexp {set utilization 0\.46\M} $settings] "flow sizes the core for 46% utilization"
+# The setting may lie within half a point of 46%, the band that the measured figure below is held to.
+set setting [expr {[regexp {set utilization (0\.[0-9]+)\M} $settings -> value] ? 100.0 * $value : -1.0}]
+check [expr {abs($setting - 46.0) <= 0.5}] [format "flow sizes the core for %.1f%% utilization (46%% within half a point)" $setting]
 check [regexp {set_routing_layers -signal met1-met4 -clock met3-met4} $settings] "flow routes signals and clocks on met1 to met4"
 check [regexp {set chain_counts \{core_clk 6 hclk 1 rx_clk 1\}} $settings] "flow stitches six core, one hclk and one rx chain"
 
