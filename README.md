@@ -3,17 +3,21 @@
 nagoya_jd is the joint detector of a TD-SCDMA handset modem, a multi-slot MMSE block-linear equalizer with
 decision-directed channel tracking. It is built in sky130hd for a 75 MHz core clock, with eight SRAM macros.
 
-This is release 1.1, handed to chip integration from run r65, and it is **not signed off**. Release 1.1 carries the
-mended clock-domain crossings (section RTL freeze). `make signoff` at commit f8f4c74 rebuilt the layout from the clock
-tree to GDS with its hand-off views, in a copy of r63's build whose earlier stages read nothing that had changed, and
-its sign-off passes every check but two: setup now meets at the slow corner (+0.0005 ns), no pin breaks the slew or
-capacitance limits and no net the antenna rule, but one register clock pin breaks the 150 ps clock-slew rule at tt
-(241.7 ps), and the die has grown over its 6,010,000 um² goal (6,045,705 um²). The clock report misses the core_clk
-insertion and skew caps, and the scan shift check finds 16 flops off the chains. Every miss is listed below and in
-[signoff/pending](signoff/pending). The figures come from r65 (record [runs/r65_whole_run.rst](runs/r65_whole_run.rst)).
-Release 1.0 came from run r61 at commit 8350f53 (record [runs/r61_whole_run.rst](runs/r61_whole_run.rst)).
+This is release 1.2, handed to chip integration from run r67, and it is **not signed off**. Release 1.2 has the RTL of
+release 1.1, which carries the mended clock-domain crossings (section RTL freeze), laid out again from the floorplan
+to hold the die under its goal, put every flop but the synchronizers on the scan chains and keep every hclk and rx_clk
+register on a leaf of its clock tree. `make signoff` at commit 8eecad4 rebuilt the layout from the floorplan to GDS
+with its hand-off views, in a copy of r65's build whose synthesis read nothing that had changed; its sign-off step was
+replaced by `signoff run --record` on the same layout from the project's checkout, followed by the make's clock report
+and own checks (record [runs/r67_whole_run.rst](runs/r67_whole_run.rst)). The sign-off passes every check but two:
+setup misses at the slow corner by 0.005 ns at one endpoint, and 4 pins break the 1 ns slew limit at ss (1.045 ns,
+one net of 373 um driven by an o2111ai_4). The clock report misses the core_clk insertion and skew caps. The die
+(5,980,796 um²), the clock-pin slew rule at tt and the scan chains, which r65 missed, are met. Every miss is listed
+below and in [signoff/pending](signoff/pending). Release 1.1 came from run r65 at commit f8f4c74 (record
+[runs/r65_whole_run.rst](runs/r65_whole_run.rst)), release 1.0 from run r61 at commit 8350f53 (record
+[runs/r61_whole_run.rst](runs/r61_whole_run.rst)).
 
-![Routed layout of r65](doc/layout_routed.png)
+![Routed layout of r67](doc/layout_routed.png)
 
 ## Targets and results
 
@@ -22,28 +26,28 @@ Each run is listed in [runs/runs.csv](runs/runs.csv) with a record beside it. Te
 
 | target | limit | measured | run |
 |---|---|---|---|
-| eight-code slot, core_clk cycles | at most 45,000 | 43,620 at LANES = 3 | r65 sign-off, `+test=workload` |
-| setup slack, func | at least 0 | +0.0005 ns at ss (u_substitution's lane_zero[1] to lane 1's operand_a_im[13]), +5.179 ns at tt, +5.596 ns at ff | r65 |
-| hold slack, func | at least 0 | met at every corner (worst +0.092 ns at ff) | r65 |
-| setup, hold and removal, shift | at least 0 | met at every corner (worst hold +0.044 ns at tt) | r65 |
-| core_clk insertion delay | at most 3.0 ns | 3.466 ns at ss (missed), 1.941 ns at tt, 1.273 ns at ff | r65, `make clock-report` |
-| hclk insertion delay | at most 3.5 ns | 2.933 ns at ss | r65, `make clock-report` |
-| skew in each domain | at most 0.6 ns | core_clk 0.629 ns at ss (missed), 0.366 at tt, 0.231 at ff; hclk 0.076, rx_clk 0.423 at ss | r65, `make clock-report` |
-| clock-pin slew at tt (sign-off rule) | at most 150 ps | 241.7 ps at u_rx_buf1's port0_read_data[20], hung on a level-2 net of the rx_clk tree (1 of 7,552 pins); missed | r65 |
+| eight-code slot, core_clk cycles | at most 45,000 | 43,620 at LANES = 3 | r67 sign-off, `+test=workload` |
+| setup slack, func | at least 0 | -0.005 ns at ss, 1 of 15,387 endpoints (u_substitution's phase[2] to lane 2's operand_a_im[4]), missed; +5.165 ns at tt, +5.599 ns at ff | r67 |
+| hold slack, func | at least 0 | met at every corner (worst +0.083 ns at ff) | r67 |
+| setup, hold and removal, shift | at least 0 | met at every corner (worst +0.062 ns, removal at tt) | r67 |
+| core_clk insertion delay | at most 3.0 ns | 3.550 ns at ss (missed), 1.983 ns at tt, 1.297 ns at ff | r67, `make clock-report` |
+| hclk insertion delay | at most 3.5 ns | 2.924 ns at ss | r67, `make clock-report` |
+| skew in each domain | at most 0.6 ns | core_clk 0.738 ns at ss (missed), 0.428 at tt, 0.266 at ff; hclk 0.074, rx_clk 0.101 at ss | r67, `make clock-report` |
+| clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks check, 16 of 16 items) | r67 |
 | port registers near their mean (sign-off rule) | 1.5 ns in shift | 0.409 ns at ss | r65 |
-| slew and capacitance (Liberty and SDC) | no excess | no excess at any corner | r65 |
-| antenna rule | no violation | 0 nets | r65 |
-| engine clock restart | first full pulse within 4 cycles, none truncated, over at least 30 restarts in one slot | 2 cycles over 50 restarts, with 30 stops of each clock, none truncated and every soft word bit-exact, on the RTL and on the r65 final netlist (seed 1) | r65, clock-stop check |
+| slew and capacitance (Liberty and SDC) | no excess | 4 pins over the 1 ns slew limit at ss, worst 1.045 ns (u_substitution's _09435_, an o2111ai_4, and its one load over 373 um), missed; no capacitance excess | r67 |
+| antenna rule | no violation | 0 nets | r67 |
+| engine clock restart | first full pulse within 4 cycles, none truncated, over at least 30 restarts in one slot | 2 cycles over 50 restarts, with 30 stops of each clock, none truncated and every soft word bit-exact, on the RTL and on the r67 final netlist (seed 1) | r67, clock-stop check |
 | Cholesky column latency | at most 8 core cycles | 8 cycles | RTL of release 1.1, `tests/cholesky_latency` |
-| scan shift | every chain shifts, every flop but the synchronizers on a chain | the 8 chains trace and shift at their lengths, but 16 flops are off the chains (u_rx_writer's buffer_tag, mapped to edfxtp_1, which the floorplan's scan replacement skips); missed | r65, scan shift check |
+| scan shift | every chain shifts, every flop but the synchronizers on a chain | the 8 chains (7,394 scan flops, the 16 enable flops among them as sedfxtp) trace and shift at their lengths | r67, scan shift check |
 | static IR drop, each rail | at most 3% | 0.034% (0.62 mV, VSS) | r65 |
 | power | (reported) | 111.4 mW at the workload (clock 19.1 mW), 51.3 mW of it the SRAMs (32.0 mW of that assumed at 4 mW each) | r65 |
-| utilization at the floorplan | 46% | 45.97% | r65 (floorplan of r63) |
-| aspect ratio, die area | at most 1.5; at most 6,010,000 um² | 1.09; 6,045,705 um² (2,357.0 x 2,565.0 um), missed: the cells of the mended crossings grew the core | r65 |
+| utilization at the floorplan | 46% | 46.48% (the flow's setting is 46.5%, within half a point of 46%; 46.3% is the least setting that holds the die under its goal) | r67 |
+| aspect ratio, die area | at most 1.5; at most 6,010,000 um² | 1.09; 5,980,796 um² (2,344.2 x 2,551.4 um) | r67 |
 | synthesized cells | at most 114,000 (1.5 times 76,000) | 95,169 at LANES = 3 (90,299 without buffers and ties) | r65 |
-| routing | no violation | 0 router violations | r65 |
+| routing | no violation | 0 router violations | r67 |
 | DRC and LVS | clean | clean (KLayout deck, netlist against layout, SRAMs as black boxes) | r65 |
-| gate-level simulation, equivalence, crossings | pass | pass | r65 |
+| gate-level simulation, equivalence, crossings | pass | pass | r67 |
 
 ## Tools
 
@@ -64,10 +68,11 @@ the whole sign-off, the clock report and the own checks (`make check-own`: scan 
 final netlist, four-state and Cholesky latency). Each stage writes its database under `build/flow` and restarts from
 the one before it. `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc` and `timing-reports` build one hand-off view
 each, and `make integration-figures RUN=NAME` writes the tables of the integration notes from a finished run.
-`make signoff` took 2 hours 50 minutes on 8 threads in r61. In r65 the stages from the clock tree to the final GDS
-took about 4 h 40 min of running on 8 threads (detailed routing 85 min, the functional round with its antenna stage
-80 min, every ECO route laying the reset nets again), and the sign-off about 45 min. `runs/signoff.csv` holds the main
-figures of r65 (`signoff run --record` on its layout), against which the record check compares later runs. In a
+`make signoff` took 2 hours 50 minutes on 8 threads in r61. In r67 the stages from the floorplan to the hand-off
+views took 4 h 50 min on 8 threads (global and detailed routing 2 h, the functional round with its antenna stage
+100 min, every ECO route laying the reset nets again), and the sign-off about 45 min on 10 jobs. `runs/signoff.csv`
+holds the main figures of r67 (`signoff run --record` on its layout), against which the record check compares later
+runs. In a
 clone outside the project's work area the lock check has nothing to compare and is not applicable; it passes in the project's checkout.
 
 Ahead of routing, the placement stage gives every load of a tie cell a tie of its own and puts a buffer beside each
@@ -105,7 +110,14 @@ left u_band0's addr1[5] at 1.21 ns, with 61 diodes on 1,458 um of wire, because 
 
 The clock tree stage puts a clkbuf_8 just inside the hclk and rx_clk ports, ahead of the delay cells that balance
 those trees, so that neither the port's driver nor a delay cell drives the wire to the tree's root. In r63 that
-wire ran 885 um from rx_clk's port, at 1.388 ns of slew at the slow corner.
+wire ran 885 um from rx_clk's port, at 1.388 ns of slew at the slow corner. After building the hclk and rx_clk trees
+it moves any register clock pin that the tree builder hung on an inner net of those trees to the leaf net with the
+nearest load: in r63 and r65 one rx_clk register sat on an 809 um level-2 net at 241.7 ps of slew at tt. In r67's
+tree no register sat on an inner net, so the step moved nothing.
+
+The floorplan replaces every flop but the synchronizers by its scan twin, the enable flops (edfxtp) by the enable
+scan flop (sedfxtp), and sizes the core for 46.5% utilization, so that the die of release 1.1's cells stays under
+its 6,010,000 um² goal (46% gave 6,045,705 um² in r65).
 
 Every ECO route first removes the wires of the nets on the flops' RESET_B pins, and the router lays them again from
 their guides (`flow/reset_wires.tcl`). With those wires kept, r63's routes stopped on RESET_B pins that the router
@@ -133,42 +145,33 @@ now crosses as toggles, the core samples SCRAMBLE and TRACK_STEP itself, and eve
 ## Status
 
 Closed: the specification, the interface and the review of the plan ([doc/design_review.rst](doc/design_review.rst)).
-The twelve testbench runs pass on the RTL, bit-exact to the reference model. The layout of release 1.1 (r65) is routed
+The twelve testbench runs pass on the RTL, bit-exact to the reference model. The layout of release 1.2 (r67) is routed
 without a router violation and passes DRC, LVS, the antenna rule, IR drop, gate-level simulation, equivalence, the
-crossing, structure and grid checks, setup and hold in both modes at every corner, slew and capacitance. These come
-from `signoff run --record` on r65's layout from the project's checkout, which renewed `runs/signoff.csv`. That run
-read the pending list of before r65, so it ended SIGNOFF FAIL in slack and electrical only because their rows had
-nothing left under them (now removed), and in clocks and goals. A run of the clocks, electrical and slack groups with
-the present list gives PASS, PASS and OPEN. The sign-off inside `make signoff` gave the same, except that one of its
-routing rule checks was killed for memory while the other sign-off ran beside it. A whole sign-off with the present
-pending list was not run. Of the own checks on r65, the clock report misses the core_clk caps at the slow corner and
-the scan shift check fails on 16 flops off the chains (both listed below). The clock-stop check passes on the RTL
-and on the final netlist (50 restarts, first pulse 2 cycles after each request), once the check has a model of the
-enable flop that the mended crossings brought in; the four-state and Cholesky latency checks pass on the RTL.
+crossing, structure, clock and grid checks, hold in both modes at every corner, setup at tt and ff, and the die area
+goal. These come from `signoff run --record` on r67's layout from the project's checkout with the present pending
+list, which renewed `runs/signoff.csv` and ended SIGNOFF FAIL in slack and electrical only (rows in the pending list).
+Of the own checks on r67, the clock report misses the core_clk caps at the slow corner; the scan shift check passes
+(8 chains, every flop but the synchronizers on a chain), the clock-stop check passes on the RTL and on the final
+netlist (50 restarts, first pulse 2 cycles after each request), and the four-state and Cholesky latency checks pass.
 Placement regions that pulled the substitution unit and the links east made global routing longer and more congested
 (run r23), so the central placement stays.
 
-r65 against r61, the run of release 1.0: setup at the slow corner +0.0005 ns against -0.259 ns, slew pins 0 against 2,
-antenna nets 0 against 0, core_clk insertion and skew at ss 3.466 and 0.629 ns against 3.578 and 0.728 ns, but one
-clock pin over the clock-slew rule at tt, a die 0.6% over its goal and 16 flops off the scan chains, where r61 had
-none of these. The functional ECO round now repairs with 10% slew and
-capacitance margins and a 0.2 ns setup margin (trial r62), and the route before it read -0.474 ns (r61: -0.538 ns).
+r67 against r61, the run of release 1.0: setup at the slow corner -0.005 ns at 1 endpoint against -0.259 ns at 18,
+core_clk insertion at ss 3.550 ns against 3.578 ns, die area, clock-pin slew and scan chains met as in r61; but 4 slew
+pins at 1.045 ns against 2 at 1.014 ns, and core_clk skew at ss 0.738 ns against 0.728 ns, both worse. Against r65
+(release 1.1), r67 meets the die area, the clock-pin slew rule and the scan target that r65 missed, and misses setup by
+0.005 ns and the slew limit on one net, which r65 met. The functional ECO round repairs with 10% slew and capacitance
+margins and a 0.2 ns setup margin (trial r62); the route before it read -0.477 ns (r65: -0.474 ns).
 
 Open, each with its figure above and a row in [signoff/pending](signoff/pending) where the sign-off judges it:
 
-- 16 flops off the scan chains: u_rx_writer's buffer_tag registers of the mended crossings have an enable and no
-  reset, synthesis maps them to edfxtp_1, and the floorplan's scan replacement takes only the df* cells, so the scan
-  shift check fails its trace on them (the eight chains themselves shift correctly). Taking the enable flops into
-  the scan replacement, the chain stitching and the trace needs a new whole run, not made;
-- the die area: 6,045,705 um² against at most 6,010,000. The floorplan sizes the core for 46% utilization, and the
-  cells of the mended crossings (15,858 um² more than at the freeze) grew it. Holding the core at release 1.0's size
-  (47.0% utilization) is a floorplan change that needs a new whole run, not made;
-- one clock pin over the 150 ps clock-slew rule at tt: u_rx_buf1's port0_read_data[20] register at 241.7 ps. The
-  tree builder hung it on a level-2 net of the rx_clk tree (809 um, five leaf buffers on it) instead of a leaf, in r63
-  as well. Moving its clock pin to the nearest leaf net is an ECO not yet made;
-- the core_clk tree: insertion 3.466 ns and skew 0.629 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
+- setup at the slow corner: -0.005 ns at one endpoint (u_substitution's phase[2] to lane 2's operand_a_im[4]). The
+  path passes the slow net of the next item: the o2111ai_4 takes 0.907 ns to drive its 373 um wire (90 fF). An ECO
+  on r67's routed database that buffers that net, as a scripted stage, is the next step for both items; it is not
+  yet made and its effect not yet measured;
+- slew: 4 pins over the 1 ns limit at ss (func and shift), worst u_substitution's _09442_/A at 1.045 ns, the one load
+  of an o2111ai_4 (_09435_) over 373 um of wire. The functional ECO round judges slew on its estimate and left this
+  net, as it left an o211ai_4 over 371 um in r61. Buffering it by ECO is not yet made;
+- the core_clk tree: insertion 3.550 ns and skew 0.738 ns at the slow corner against 3.0 and 0.6 ns. Six cells lie in
   series from the pin to every sink, each 0.4 to 0.6 ns at the slow corner, and five other tree designs did no better
-  (specification, core_clk tree);
-- setup at the slow corner meets by 0.5 ps, so any later change to the layout can break it. The worst path still runs
-  from the substitution unit to the lanes' operand registers, and replicating round_lane next to each lane, a change
-  to the RTL, is not made.
+  (specification, core_clk tree). The skew is 10 ps over r61's.
