@@ -75,3 +75,6 @@ r65_pin_trial,eco,0.005,0.0,0.084,,0,,,trial outside the flow (6 threads) of flo
 r65_whole_run,sign-off,0.0005,0.0,0.044,244,0,807820,95169,make signoff at f8f4c74 from the clock tree on in a copy of r63's build (placement and earlier unchanged); clkbuf_8 at the hclk and rx_clk ports; route 0 violations after 15 iterations; functional round -0.474 ns before and 1067 nets rerouted; antenna buffer on u_sym din0[12]; pin stage 3 SRAM pins; sign-off FAIL with the old pending list: slack and electrical pass every item; clocks 1 pin 241.7 ps at tt; die area 6045705 um2 over 6010000; routing rule check killed for memory beside the record run
 r65_record,sign-off,0.0005,0.0,0.044,,0,807820,95169,signoff run --record on r65's layout from the project's checkout (6 jobs) beside the make's own; renewed runs/signoff.csv; SIGNOFF FAIL with the old pending list (slack electrical clocks goals); routing drc lvs antenna crossings gatesim equiv pass
 r65_groups,sign-off groups,0.0005,,,,,,,signoff run --only clocks electrical slack with the present pending list on r65's layout (4 jobs): electrical PASS slack PASS clocks OPEN
+r67_whole_run,sign-off,-0.005148,-0.005148,0.062376,243,0,805489,95169,make signoff at 8eecad4 from the floorplan on in a copy of r65's build (synthesis unchanged); core sized for 46.5% utilization (die 2344.2 x 2551.4 um); enable flops as sedfxtp on the chains (7394 scan flops); no register on an inner hclk or rx_clk tree net; route 0 violations after 21 iterations; functional round -0.477 ns before and 1140 nets rerouted; 3 antenna buffers on u_sym; pin stage 1 SRAM pin; make's own sign-off step stopped at its start and replaced by the record run
+r67_record,sign-off,-0.005148,-0.005148,0.062376,,0,805489,95169,signoff run --record on r67's layout from the project's checkout (10 jobs) with the pending list of 9a00731; renewed runs/signoff.csv; SIGNOFF FAIL in slack (1 endpoint at ss) and electrical (4 slew pins at 1.045 ns on one o2111ai_4 net); clocks goals drc lvs routing antenna crossings gatesim equiv pass; own checks pass; clock report misses core_clk caps (3.550 and 0.738 ns at ss)
+r67_groups,sign-off groups,-0.005148,,,,,,,signoff run --only slack electrical with the present pending list on r67's layout (6 jobs): slack OPEN electrical OPEN

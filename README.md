@@ -34,19 +34,19 @@ Each run is listed in [runs/runs.csv](runs/runs.csv) with a record beside it. Te
 | hclk insertion delay | at most 3.5 ns | 2.924 ns at ss | r67, `make clock-report` |
 | skew in each domain | at most 0.6 ns | core_clk 0.738 ns at ss (missed), 0.428 at tt, 0.266 at ff; hclk 0.074, rx_clk 0.101 at ss | r67, `make clock-report` |
 | clock-pin slew at tt (sign-off rule) | at most 150 ps | met (sign-off clocks check, 16 of 16 items) | r67 |
-| port registers near their mean (sign-off rule) | 1.5 ns in shift | 0.409 ns at ss | r65 |
+| port registers near their mean (sign-off rule) | 1.5 ns in shift | 0.501 ns | r67 |
 | slew and capacitance (Liberty and SDC) | no excess | 4 pins over the 1 ns slew limit at ss, worst 1.045 ns (u_substitution's _09435_, an o2111ai_4, and its one load over 373 um), missed; no capacitance excess | r67 |
 | antenna rule | no violation | 0 nets | r67 |
 | engine clock restart | first full pulse within 4 cycles, none truncated, over at least 30 restarts in one slot | 2 cycles over 50 restarts, with 30 stops of each clock, none truncated and every soft word bit-exact, on the RTL and on the r67 final netlist (seed 1) | r67, clock-stop check |
 | Cholesky column latency | at most 8 core cycles | 8 cycles | RTL of release 1.1, `tests/cholesky_latency` |
 | scan shift | every chain shifts, every flop but the synchronizers on a chain | the 8 chains (7,394 scan flops, the 16 enable flops among them as sedfxtp) trace and shift at their lengths | r67, scan shift check |
-| static IR drop, each rail | at most 3% | 0.034% (0.62 mV, VSS) | r65 |
-| power | (reported) | 111.4 mW at the workload (clock 19.1 mW), 51.3 mW of it the SRAMs (32.0 mW of that assumed at 4 mW each) | r65 |
+| static IR drop, each rail | at most 3% | 0.034% (0.62 mV) | r67 |
+| power | (reported) | 111.1 mW at the workload (clock 18.8 mW), 51.3 mW of it the SRAMs (32.0 mW of that assumed at 4 mW each) | r67 |
 | utilization at the floorplan | 46% | 46.48% (the flow's setting is 46.5%, within half a point of 46%; 46.3% is the least setting that holds the die under its goal) | r67 |
 | aspect ratio, die area | at most 1.5; at most 6,010,000 um² | 1.09; 5,980,796 um² (2,344.2 x 2,551.4 um) | r67 |
-| synthesized cells | at most 114,000 (1.5 times 76,000) | 95,169 at LANES = 3 (90,299 without buffers and ties) | r65 |
+| synthesized cells | at most 114,000 (1.5 times 76,000) | 95,169 at LANES = 3 (90,299 without buffers and ties) | r67 (synthesis of r63) |
 | routing | no violation | 0 router violations | r67 |
-| DRC and LVS | clean | clean (KLayout deck, netlist against layout, SRAMs as black boxes) | r65 |
+| DRC and LVS | clean | clean (KLayout deck, netlist against layout, SRAMs as black boxes) | r67 |
 | gate-level simulation, equivalence, crossings | pass | pass | r67 |
 
 ## Tools
@@ -148,8 +148,10 @@ Closed: the specification, the interface and the review of the plan ([doc/design
 The twelve testbench runs pass on the RTL, bit-exact to the reference model. The layout of release 1.2 (r67) is routed
 without a router violation and passes DRC, LVS, the antenna rule, IR drop, gate-level simulation, equivalence, the
 crossing, structure, clock and grid checks, hold in both modes at every corner, setup at tt and ff, and the die area
-goal. These come from `signoff run --record` on r67's layout from the project's checkout with the present pending
-list, which renewed `runs/signoff.csv` and ended SIGNOFF FAIL in slack and electrical only (rows in the pending list).
+goal. These come from `signoff run --record` on r67's layout from the project's checkout with the pending
+list of commit 9a00731, which renewed `runs/signoff.csv` and ended SIGNOFF FAIL in slack and electrical only. That
+list had no rows for them yet; with the present list, a run of those two groups gives OPEN for both. A whole
+sign-off with the present list was not run.
 Of the own checks on r67, the clock report misses the core_clk caps at the slow corner; the scan shift check passes
 (8 chains, every flop but the synchronizers on a chain), the clock-stop check passes on the RTL and on the final
 netlist (50 restarts, first pulse 2 cycles after each request), and the four-state and Cholesky latency checks pass.
