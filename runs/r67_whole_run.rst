@@ -1,5 +1,5 @@
-Whole run r67: release 1.1 from the floorplan, with the die held under its goal
-==============================================================================
+Whole run r67: release 1.2, the RTL of release 1.1 laid out again from the floorplan
+====================================================================================
 
 r67 lays out the RTL of release 1.1 again from the floorplan, to mend the three targets that release 1.0
 (r61) met and r65 missed:
@@ -54,8 +54,8 @@ which a flow stage reads.
    pin buffers: 1, diodes removed: 77, repeaters: 1
    pin route: 0 routing violations, 1 net over the antenna ratio; after one diode round 0 and 0; 0 detours
 
-In this tree no register of hclk or rx_clk sat on an inner net, so the new step moved nothing; the
-register that broke the rule in r65 lay on a leaf.
+In this tree no register of hclk or rx_clk sat on an inner net, so the new step moved nothing: every
+one of them, the register that broke the rule in r65 among them, already hung on a leaf net.
 
 Before the ECO rounds, an STA outside the flow on the routed database (own extraction with the nominal
 rules, tt only) ranked the register clock pins: the worst was 59.7 ps on that measure, in line with the
