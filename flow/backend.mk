@@ -17,7 +17,7 @@ TIMING_REPORTS = $(foreach m,$(VIEW_MODES),$(foreach c,$(REPORT_CORNERS),$(FLOW_
 HANDOFF = $(FINAL_FILES) $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(NETLISTS) $(BOUNDARY_SDCS) \
           $(TIMING_REPORTS)
 
-.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift eco-pins routed-picture gds lef liberty netlist spef sdc \
+.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift eco-pins eco-nets routed-picture gds lef liberty netlist spef sdc \
   timing-reports timing-reports-fault integration-figures
 
 # Clock tree
@@ -46,7 +46,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	  -e "s|')</layer-map>|';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')</layer-map>|" \
 	  $< > $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_5_eco_pins.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_6_eco_nets.odb flow/final.tcl flow/stream_gds.py $(FLOW_OUT)/klayout.lyt
 	@echo "== fill, final database and GDS"
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_OUT)/6_final.log
 	test -f $(FLOW_OUT)/6_final.gds
@@ -151,6 +151,7 @@ clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clo
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco-shift: $(FLOW_OUT)/5_4_eco_shift.odb
 eco-pins: $(FLOW_OUT)/5_5_eco_pins.odb
+eco-nets: $(FLOW_OUT)/5_6_eco_nets.odb
 
 # Parasitics of each routed database for the ECO, extracted in a session that writes no database
 ECO_SPEFS = $(foreach c,ss_100C_1v60 ff_n40C_1v95,$(FLOW_OUT)/$(1)_$(c).spef)
@@ -191,6 +192,17 @@ $(FLOW_OUT)/5_4_eco_shift.odb: $(FLOW_OUT)/5_4_eco_shift_route.odb flow/eco_ante
 $(FLOW_OUT)/5_5_eco_pins.odb: $(FLOW_OUT)/5_4_eco_shift.odb $(call ECO_SPEFS,5_3_eco) flow/eco_pins.tcl flow/antenna_buffers.tcl flow/wire_reach.tcl flow/reset_wires.tcl flow/parasitics.tcl constraints/func.sdc
 	@echo "== SRAM input pins near the slew limit"
 	PINS_SOURCE=5_4_eco_shift PINS_SPEF=5_3_eco PINS_NAME=5_5_eco_pins $(BACKEND_OPENROAD) flow/eco_pins.tcl 2>&1 | tee $(FLOW_OUT)/5_5_eco_pins.log
+	test -f $@
+
+# Split the long signal and clock-tree nets that the extraction of the pin round shows
+$(call ECO_SPEFS,5_5_eco_pins) &: $(FLOW_OUT)/5_5_eco_pins.odb flow/extract.tcl
+	@echo "== extraction of the pin round"
+	EXTRACT_SOURCE=5_5_eco_pins $(BACKEND_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_OUT)/5_5_eco_pins_extract.log
+	$(foreach f,$(call ECO_SPEFS,5_5_eco_pins),test -f $(f);)
+
+$(FLOW_OUT)/5_6_eco_nets.odb: $(FLOW_OUT)/5_5_eco_pins.odb $(call ECO_SPEFS,5_5_eco_pins) flow/eco_nets.tcl flow/wire_reach.tcl flow/reset_wires.tcl flow/parasitics.tcl constraints/func.sdc
+	@echo "== long nets on the extraction of the pin round"
+	NETS_SOURCE=5_5_eco_pins NETS_NAME=5_6_eco_nets $(BACKEND_OPENROAD) flow/eco_nets.tcl 2>&1 | tee $(FLOW_OUT)/5_6_eco_nets.log
 	test -f $@
 
 # Layout picture of the routed design

@@ -1,7 +1,7 @@
 # Fill, final database, GDS and hand-off views
 
 set flow_out $::env(FLOW_OUT)
-set source 5_5_eco_pins.odb
+set source 5_6_eco_nets.odb
 set name 6_final
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
