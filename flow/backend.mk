@@ -17,7 +17,7 @@ TIMING_REPORTS = $(foreach m,$(VIEW_MODES),$(foreach c,$(REPORT_CORNERS),$(FLOW_
 HANDOFF = $(FINAL_FILES) $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/views/nagoya_jd_$(c).lib) $(NETLISTS) $(BOUNDARY_SDCS) \
           $(TIMING_REPORTS)
 
-.PHONY: cts route final handoff clock-report clock-report-fault eco eco-shift eco-pins eco-nets routed-picture gds lef liberty netlist spef sdc \
+.PHONY: cts route final handoff clock-report clock-report-fault sram-paths eco eco-shift eco-pins eco-nets routed-picture gds lef liberty netlist spef sdc \
   timing-reports timing-reports-fault integration-figures
 
 # Clock tree
@@ -131,6 +131,12 @@ clock-report: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl
 	@echo "== clock insertion and skew"
 	$(foreach c,$(CORNER_NAMES),CLOCK_CORNER=$(c) $(BACKEND_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_OUT)/clock_report_$(c).log;)
 	! grep -h "CLOCK REPORT FAIL" $(foreach c,$(CORNER_NAMES),$(FLOW_OUT)/clock_report_$(c).log)
+
+# Worst slack of the paths at the SRAM pins on the final layout, at the slow and fast corners
+sram-paths: $(FLOW_OUT)/6_final.odb scripts/sram_paths.tcl
+	@echo "== SRAM paths"
+	$(foreach c,ss_100C_1v60 ff_n40C_1v95,SRAM_CORNER=$(c) $(BACKEND_OPENROAD) scripts/sram_paths.tcl 2>&1 | tee $(FLOW_OUT)/reports/sram_paths_$(c).txt;)
+	! grep -h "SRAM PATHS FAIL" $(foreach c,ss_100C_1v60 ff_n40C_1v95,$(FLOW_OUT)/reports/sram_paths_$(c).txt)
 
 # The clock report on a layout with u_sym's read clock hung on the trunk ahead of the gate, which must fail
 clock-report-fault: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl scripts/clock_fault.tcl

@@ -102,6 +102,9 @@ proc center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 # Move a net's connections onto a new net of the same type and rule, and destroy the old one
+# The antenna diodes move too. In the first run of this stage (r68) they were removed, the clock
+# branch split below then broke the antenna rule at its two leaf inputs, and the repair round that
+# followed left a met2 short over u_sym's SRAM that 64 router iterations did not clear.
 proc renew_net {net suffix} {
   global block
   set new [odb::dbNet_create $block [$net getName]_$suffix]
@@ -111,12 +114,7 @@ proc renew_net {net suffix} {
   }
   foreach iterm [$net getITerms] {
     $iterm disconnect
-    if {[is_diode [$iterm getInst]]} {
-      odb::dbInst_destroy [$iterm getInst]
-      incr ::diodes_removed
-    } else {
-      $iterm connect $new
-    }
+    $iterm connect $new
   }
   odb::dbNet_destroy $net
   return $new
@@ -127,7 +125,7 @@ set reach_before [wire_reach]
 puts "before the net ECO: [slack_summary]"
 lassign [latest_core_sink] latest_before latest_pin
 puts [format "latest core_clk sink before: %.3f ns at %s" $latest_before [get_full_name $latest_pin]]
-set diodes_removed 0
+set diodes_moved 0
 set new_insts {}
 # Incremental global routing is opened ahead of every edit, so that it routes each net made below.
 if {!$dry_run} {
@@ -178,6 +176,14 @@ foreach pair $split_nets {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $out
+  }
+  # The antenna diodes stand beside the loads, and go with them
+  foreach iterm [$net getITerms] {
+    if {[is_diode [$iterm getInst]]} {
+      $iterm disconnect
+      $iterm connect $out
+      incr diodes_moved
+    }
   }
   lappend new_insts $buffer
   puts [format "split %s: %.3f ns, driver %s (%s), %d loads about %.0f um away" $name $slew \
@@ -327,7 +333,7 @@ puts [format "latest core_clk sink after: %.3f ns at %s (%.3f before), %d clock 
   $latest_after [get_full_name $latest_pin] $latest_before $clock_splits]
 puts "after the net ECO (estimate for new nets): [slack_summary]"
 report_check_types -max_slew -max_capacitance -violators
-puts "antenna diodes taken off the changed nets: $diodes_removed"
+puts "antenna diodes moved with the loads of split signal nets: $diodes_moved"
 if {$dry_run} {
   exit
 }
