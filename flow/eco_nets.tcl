@@ -7,8 +7,8 @@
 # branch buffer engine_clk_tree_3_3_14 sat in the cluster of its 14 siblings and drove three leaf
 # buffers 0.9 to 1.1 mm away, and its sinks came last in the core_clk tree, 0.14 ns after the next.
 # This round reads the extraction of the pin round and
-#   - splits each signal net with a pin within 5% of the 1 ns slew limit by a buffer halfway between
-#     its driver and its loads, and
+#   - splits each signal net with a pin within 5% of the 1 ns slew limit, unless a buffer of
+#     buf_8's drive or more drives it, by a buf_8 beside its driver, which takes the wire and loads,
 #   - gives the clock-tree net on the path to the latest core_clk sinks a second driver when its loads
 #     see a slew over 0.45 ns, each driver taking one cluster of the loads, for as long as the latest
 #     arrival improves (at most three nets), and
@@ -101,6 +101,23 @@ proc center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# A net's routing guides, as lists of layer, via layer, box and flags
+proc guide_list {net} {
+  lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }
+}
+# Old guides for each net that this round routes again, by the net's final name
+set old_guides [dict create]
+proc keep_guides {name guides} {
+  global old_guides
+  if {[llength $guides]} {
+    dict set old_guides $name $guides
+  }
+}
+
 # Move a net's connections onto a new net of the same type and rule, and destroy the old one
 # The antenna diodes move too. In the first run of this stage (r68) they were removed, the clock
 # branch split below then broke the antenna rule at its two leaf inputs, and the repair round that
@@ -138,37 +155,44 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  # A buffer beside a buffer of the same drive or more adds delay and no drive: such nets are listed.
+  set big_buffer [regexp {^sky130_fd_sc_hd__(clk)?buf_(8|12|16)$} [[[$driver getInst] getMaster] getName]]
   set worst [load_slew $net]
   set driver_slew [get_property [sta_pin $driver] slew_max]
   if {max($worst, $driver_slew) > 0.95} {
-    lappend split_nets [list $net [expr {max($worst, $driver_slew)}]]
+    if {$big_buffer} {
+      puts [format "not split: %s, %.3f ns, driven by the %s %s" [$net getName] [expr {max($worst, $driver_slew)}] \
+        [[[$driver getInst] getMaster] getName] [[$driver getInst] getName]]
+    } else {
+      lappend split_nets [list $net [expr {max($worst, $driver_slew)}]]
+    }
   }
 }
 puts "signal nets with a pin over 0.95 ns: [llength $split_nets]"
 
-# Split each by a buffer halfway between its driver and the centre of its loads
+# Split each by a buffer beside its driver
+# The buffer takes the old net's wire and loads, and the driver sees only the buffer's input. In the
+# first run of this stage (r68) the buffer stood halfway to the loads, and the global router of this
+# session, which counts the kept wires as blockages, took the driver's half of u_substitution's net
+# over 1,201 um for 185 um between its pins. Beside the driver, both new nets keep the old net's
+# guides (see the routing below).
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 foreach pair $split_nets {
   lassign $pair net slew
   set name [$net getName]
+  set guides [guide_list $net]
   set driver [$net getFirstOutput]
   lassign [center $driver] dx dy
   set loads [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] && ![is_diode [$iterm getInst]] ? $iterm : [continue]}
   }]
-  set lx 0
-  set ly 0
-  foreach iterm $loads {
+  set length [tcl::mathfunc::max {*}[lmap iterm $loads {
     lassign [center $iterm] x y
-    incr lx $x
-    incr ly $y
-  }
-  set lx [expr {$lx / [llength $loads]}]
-  set ly [expr {$ly / [llength $loads]}]
-  set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}
+  }]]
   set net [renew_net $net eco_in]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_eco_split]
-  $buffer setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
   $buffer setPlacementStatus PLACED
   set out [odb::dbNet_create $block ${name}_eco_out]
   [$buffer findITerm A] connect $net
@@ -185,8 +209,10 @@ foreach pair $split_nets {
       incr diodes_moved
     }
   }
+  keep_guides [$net getName] $guides
+  keep_guides [$out getName] $guides
   lappend new_insts $buffer
-  puts [format "split %s: %.3f ns, driver %s (%s), %d loads about %.0f um away" $name $slew \
+  puts [format "split %s: %.3f ns, driver %s (%s), %d loads up to %.0f um away" $name $slew \
     [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [llength $loads] $length]
 }
 read_timing
@@ -252,6 +278,7 @@ for {set round 0} {$round < 3} {incr round} {
   set d2 [tcl::mathfunc::min {*}[lmap iterm $second {lassign [center $iterm] x y; expr {abs($x - $dx) + abs($y - $dy)}}]]
   set moved [expr {$d1 > $d2 ? $first : $second}]
   set input_net [[$driver_inst findITerm A] getNet]
+  set guides [guide_list $best]
   set kept_net [renew_net $best eco_a]
   set twin [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_eco_twin]
   $twin setLocation {*}[$driver_inst getLocation]
@@ -283,6 +310,8 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   lappend new_insts $twin
+  keep_guides [$kept_net getName] $guides
+  keep_guides [$twin_net getName] $guides
   incr clock_splits
 }
 
@@ -357,6 +386,9 @@ foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {![dict exists $old_guides [$net getName]]} {
+        keep_guides [$net getName] [guide_list $net]
+      }
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
@@ -365,6 +397,97 @@ foreach inst $new_insts {
 puts "new cells: [llength $new_insts], routed nets with a new pin: $touched"
 global_route -end_incremental -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $flow_out/reports/${nets_name}_congestion.rpt
+
+# Route each changed net in the guides of the net it came from
+# As in the ECO rounds (flow/eco.tcl): a pin up to four gcells off those guides is joined to the
+# nearest one by a patch one gcell wide, across then up, on every routing layer, and a net with a pin
+# further off keeps its new global route. The gcell is the side of the smallest square guide among
+# the first 100 nets that have one.
+set gcell 0
+set gcell_nets 0
+foreach net [$block getNets] {
+  foreach guide [guide_list $net] {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    if {$x1 - $x0 == $y1 - $y0 && ($gcell == 0 || $x1 - $x0 < $gcell)} {
+      set gcell [expr {$x1 - $x0}]
+    }
+  }
+  if {$gcell > 0 && [incr gcell_nets] > 100} break
+}
+set routing_layers [lmap name {li1 met1 met2 met3 met4} {[[ord::get_db] getTech] findLayer $name}]
+proc guide_patch {box target} {
+  global gcell routing_layers
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign $target x0 y0 x1 y1
+  set tx [expr {min(max($px, $x0), $x1 - 1)}]
+  set ty [expr {min(max($py, $y0), $y1 - 1)}]
+  set ix [expr {$px / $gcell}]
+  set iy [expr {$py / $gcell}]
+  set jx [expr {$tx / $gcell}]
+  set jy [expr {$ty / $gcell}]
+  set strips [list \
+    [list [expr {min($ix, $jx) * $gcell}] [expr {$iy * $gcell}] [expr {(max($ix, $jx) + 1) * $gcell}] [expr {($iy + 1) * $gcell}]] \
+    [list [expr {$jx * $gcell}] [expr {min($iy, $jy) * $gcell}] [expr {($jx + 1) * $gcell}] [expr {(max($iy, $jy) + 1) * $gcell}]]]
+  set guides {}
+  foreach strip $strips {
+    foreach layer $routing_layers {
+      lappend guides [list $layer $layer {*}$strip 0 0 0]
+    }
+  }
+  return $guides
+}
+set restored 0
+set patched 0
+set kept {}
+dict for {name guides} $old_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $gcell == 0} {
+    lappend kept $name
+    continue
+  }
+  set covered 1
+  set patches {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set nearest inf
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      set distance [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0) + max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set target [list $x0 $y0 $x1 $y1]
+      }
+    }
+    if {$nearest > 4 * $gcell} {
+      set covered 0
+      break
+    } elseif {$nearest > 0} {
+      lappend patches {*}[guide_patch $box $target]
+    }
+  }
+  if {!$covered} {
+    lappend kept $name
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [concat $guides $patches] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    set new [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $to_term
+  }
+  incr restored
+  if {[llength $patches]} {
+    incr patched
+  }
+}
+puts "net ECO guides: gcell [expr {$gcell / double($dbu)}] um, $restored nets routed in old guides ($patched with\
+  a patch), [llength $kept] in new global routes ([lrange $kept 0 4])"
 remove_reset_wires $block
 detailed_route -output_drc $flow_out/reports/${nets_name}_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
