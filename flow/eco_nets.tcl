@@ -15,7 +15,11 @@
 #   - takes the leaf buffer of the earliest core_clk sink one size down while the spread of arrivals
 #     is over 0.58 ns, for as long as the spread falls and setup and hold hold (at most four leaves).
 # Changed connections go on new nets, so that the extraction read for the rest of the design never
-# times a net whose pins have changed, and each new net gets a placement estimate.
+# times a net whose pins have changed, and each new net gets a placement estimate. That estimate can
+# be short for a clock net: in r68 the clock step read the latest sink at 3.410 ns, and the extraction
+# of the final layout 3.506 ns, since the kept branch still runs round u_sym's SRAM (1,378 um of wire).
+# The guide patch below repeats the one in flow/eco.tcl, which is left as it is so that the earlier
+# stages' inputs stay those of r67.
 
 source flow/libraries.tcl
 source flow/wire_reach.tcl
