@@ -13,15 +13,14 @@ covers it.
 Runs named ``test=...`` are runs of the top-level testbench. The other checks
 are the clock-stop script, the insertion script and the floorplan check script,
 which measure what the sign-off command does not, and the reference model's
-report. The testbench results are those of the sign-off of run r67, which
+report. The testbench results are those of the sign-off of run r68, which
 ran the twelve testbench runs on the RTL of release 1.1 (the crossings changed
 after release 1.0) with Verilator 5.046. The clock-stop script passes on that
-RTL and on the final netlist of r67. The insertion script and the sign-off,
-which gives the sign-off checks named here, ran on the routed layout of r67
-(``make signoff`` from the floorplan, both ECO rounds and the pin stage). With
-the project's pending list the sign-off of that layout fails only in setup at
-the slow corner (one endpoint, -0.005 ns) and the slew limit (one net), and
-the clock report misses the core_clk insertion and skew caps; all three are
+RTL and on the final netlist of r68. The insertion script and the sign-off,
+which gives the sign-off checks named here, ran on the routed layout of r68
+(r67's layout from ``make signoff`` at 8eecad4, with the net ECO stage). With
+the project's pending list the sign-off of that layout passes (SIGNOFF PASS),
+and the clock report misses the core_clk insertion and skew caps, which are
 pending rows. The floorplan check runs in every CI run on the placed design of
 the floorplan under the routed layout (46.48% utilization, gaps of 156.2 and
 154.5 um), and passed at commit 6577979.
@@ -42,7 +41,7 @@ The model figures come from the reference model's report.
      - serious
      - Halt has its own two-flop synchronizer into the clock control. The engine stops for halt only at a window boundary with nothing in flight. Every signal from the gated engine to ungated logic is a level under a handshake.
      - test=halt, idle and busy, bit-exact, and the clock-stop script
-     - test=halt passes, and the clock-stop script passes (30 stops of each clock, first pulse 2 cycles after each request; 50 restarts on the RTL and on the r67 final netlist, 45 on release 1.0 and r61)
+     - test=halt passes, and the clock-stop script passes (30 stops of each clock, first pulse 2 cycles after each request; 50 restarts on the RTL and on the r67 and r68 final netlists, 45 on release 1.0 and r61)
    * - R2
      - Windows solved in time order carried taps tracked on chips far from the midamble into window 2, whose tap error came to about twice that of the link estimate, and window 1's residual took in the uncancelled midamble.
      - serious
@@ -78,7 +77,7 @@ The model figures come from the reference model's report.
      - serious
      - The chip writer and port 0 of each receive buffer run on rx_clk. Buffer ownership crosses as a fill toggle and a release toggle per buffer, each read on the far side's own clock, so a completed slot or a released buffer needs no further edge of the other clock. An rx reset frees only the buffer being written.
      - test=clock_stop (core_clk stopped for more than 10 us in mid-slot, bit-exact) and the clock-stop script
-     - both pass: test=clock_stop in the sign-off of r67, and the clock-stop script on the RTL and on the r67 final netlist.
+     - both pass: test=clock_stop in the sign-off of r68, and the clock-stop script on the RTL and on the r68 final netlist.
    * - R8
      - Releasing rx_rst_n while rx_clk was stopped needed two rx_clk edges, so a strobe on the first chips after the restart was lost.
      - minor
@@ -96,13 +95,13 @@ The model figures come from the reference model's report.
      - serious
      - No unit gates. The core_clk pin is on the east edge, and the trunk and spines run on the upper layers (met3 and met4) with clkbuf_16 about every millimetre, estimated at 2.8 ns.
      - insertion script on the routed layout at the slow corner
-     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report on the routed layout of r67 gives 3.550 ns with 0.738 ns skew at the slow corner, over both caps, and 1.983 ns with 0.428 ns at the typical corner (r65: 3.466 ns and 0.629 ns, r61: 3.578 ns and 0.728 ns, r49: 3.588 ns and 0.720 ns, r37: 3.586 ns and 0.720 ns) (r18 route before the ECO: 3.581 ns and 0.716 ns, r14: 4.225 ns and 0.911 ns). Five other tree designs measured at the clock tree stage did no better (specification, core_clk tree).
+     - still open: with one buffer for each part of the sinks (splits of 4, 4 and 8, leaves of 14) the clock report on the routed layout of r68 gives 3.506 ns with 0.672 ns skew at the slow corner, over both caps, and 1.961 ns with 0.394 ns at the typical corner (r67: 3.550 ns and 0.738 ns, r65: 3.466 ns and 0.629 ns, r61: 3.578 ns and 0.728 ns, r49: 3.588 ns and 0.720 ns, r37: 3.586 ns and 0.720 ns) (r18 route before the ECO: 3.581 ns and 0.716 ns, r14: 4.225 ns and 0.911 ns). Five other tree designs measured at the clock tree stage did no better (specification, core_clk tree).
    * - R11
      - Port 1's read data leave the top edge of a receive buffer, north or south, not toward the engine, and the 0.028 pF that the macro can drive allows about 120 um of wire.
      - minor
      - Port 1 capture registers sit in gaps of at least 150 um above and below the receive buffers, within 100 um of the pins.
      - floorplan check script and the electrical check of the sign-off
-     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um, CI run at 6577979). In the sign-off of r67 the capacitance check finds no excess at any corner (the largest receive-buffer load was not read again; in r61 it was u_rx_buf1's dout1[1] at 8.681 fF at tt against 27.56 fF) (r49: one excess at each corner, u_col1's dout1[1] at 40.85 fF at the slow corner).
+     - floorplan check passes on the placed design (gaps of 156.2 and 154.5 um, CI run at 6577979). In the sign-offs of r67 and r68 the capacitance check finds no excess at any corner (the largest receive-buffer load was not read again; in r61 it was u_rx_buf1's dout1[1] at 8.681 fF at tt against 27.56 fF) (r49: one excess at each corner, u_col1's dout1[1] at 40.85 fF at the slow corner).
    * - R12
      - After a core reset the slot counter was reloaded from the next estimate header. If that estimate belonged to a slot already lost in the reset, the counter locked one slot behind, and every later slot was detected with the wrong estimate.
      - serious
@@ -114,13 +113,13 @@ The model figures come from the reference model's report.
      - serious
      - Buffer ownership is reset by the core reset alone, on the receive side through a synchronizer on rx_clk. An rx reset clears only the writer's state, so every complete slot is kept, whatever core_clk does.
      - test=reset_each, test=reset_all
-     - both pass in the sign-off of r67.
+     - both pass in the sign-off of r68.
    * - R14
      - The reset of one domain cleared the near flops of a crossing in another domain asynchronously, while that domain's logic was running on them, which could corrupt a transfer or leave a handshake one-sided.
      - serious
      - Every flop is reset by its own domain's reset, except the receive side's buffer ownership (core reset) and the event counts in the core and receive domains (hclk reset), which take that reset through a synchronizer on their own clock, so both ends of those crossings are cleared together. The writer's held levels, each drop and each core event pass one register into the reset domain that uses them, because the other reset can change them at any moment. Every crossing protocol returns to idle by itself after either side is reset.
      - test=reset_each, test=reset_all and the crossings check of the sign-off
-     - both pass in the sign-off of r67, and so does its crossings check (12 of 12 items, structure only).
+     - both pass in the sign-off of r68, and so does its crossings check (12 of 12 items, structure only).
    * - R15
      - A valid/ready transfer between an ungated link and the gated engine could complete on one side only when the gate closed, so a word was lost or repeated.
      - serious
@@ -132,4 +131,4 @@ The model figures come from the reference model's report.
      - serious
      - The core keeps its configuration in ungated registers and uses it without waiting. It takes SCRAMBLE and TRACK_STEP from the registers whenever their write count has been still for four core_clk edges and two samples agree, with no handshake, so it follows the registers whether hclk runs or not.
      - test=config, test=reset_each, test=reset_all, test=clock_stop
-     - all pass in the sign-off of r67.
+     - all pass in the sign-off of r68.

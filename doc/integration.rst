@@ -10,34 +10,32 @@ the north edge. The port and register behaviour is given in the interface
 specification, and these notes cover what you need to place, clock, reset,
 supply and test the block in the chip.
 
-This is release 1.2, and the block is not signed off. Release 1.2 has the
-RTL of release 1.1, laid out again by run r67 with ``make signoff`` from the
-floorplan on, through both ECO rounds and the pin stage, and its sign-off
-passes every check except these, which stay open:
-
-* Setup at the slow corner: -0.005 ns at one endpoint (u_substitution's
-  phase[2] to lane 2's operand_a_im[4]), so at ss the block misses 75 MHz by
-  5 ps on that path. Setup meets at tt and ff, and hold in both modes at every
-  corner.
-* Slew: 4 pins over the 1 ns limit at ss, worst 1.045 ns, on one net of
-  373 um in the substitution unit, the same net that the setup path passes.
-* The core_clk tree, with 3.550 ns insertion and 0.738 ns skew at the slow
-  corner against 3.0 ns and 0.6 ns.
+This is release 1.3. The sign-off command passes it (SIGNOFF PASS,
+``signoff run --record`` on the layout of run r68), but it misses two targets
+of the specification that the command does not measure: the core_clk tree has
+3.506 ns insertion and 0.672 ns skew at the slow corner against 3.0 ns and
+0.6 ns (the project's clock report). Release 1.3 has the RTL of releases 1.1
+and 1.2 and the layout of release 1.2 (run r67) with one more ECO stage on
+it: four long signal nets get a buffer beside their driver, one core_clk
+branch gets a second driver, and two core_clk leaf buffers are one size
+smaller. Setup meets at every corner, +0.065 ns at ss, so the block meets
+75 MHz there with 65 ps to spare on its worst path, and hold meets in both
+modes at every corner.
 
 No pin breaks the capacitance limits, no net the antenna rule, no clock pin
 the 150 ps clock-slew rule at tt, and DRC, LVS, routing, parasitics, IR drop,
 gate-level simulation, equivalence and crossings pass. The die is
 2,344.2 x 2,551.4 um (5,980,796 um2), 12.8 um narrower and 13.6 um lower than
 release 1.1's (r65) and 5.9 um narrower and 5.4 um lower than release 1.0's
-(r61). The floorplan places the SRAMs and the pins by the same rules in all
-three, so the pins keep their edges.
+(r61), and the same as release 1.2's. The floorplan places the SRAMs and the
+pins by the same rules in all of them, so the pins keep their edges.
 
 Every figure below names the run that made it, and the views you receive are
-built from the same final database. Treat every figure as provisional until a
-sign-off run passes. Release 1.0 (run r61) had the same ports and register
+built from the same final database. The core_clk figures stay provisional
+until the tree meets its caps. Release 1.0 (run r61) had the same ports and register
 map. Release 1.1 changed the crossings between the clock domains, and the
-sections Resets and Clock stops give their behaviour; release 1.2 changes the
-layout only.
+sections Resets and Clock stops give their behaviour; releases 1.2 and 1.3
+change the layout only.
 
 
 Connections and pins
@@ -212,7 +210,7 @@ request, and no pulse is ever truncated. The request is the core_clk edge at
 which the wake condition is registered in the core domain, or for a cleared
 halt the edge at which the halt synchronizer's output falls. The clock-stop
 check measured 2 cycles over 50 restarts, with none truncated, on the RTL and
-on the final netlist of run r67.
+on the final netlists of runs r67 and r68.
 
 You can also stop any of the three clocks from outside, for any length,
 without losing or duplicating a chip or a symbol, under these rules.
@@ -276,7 +274,7 @@ the chains. The tester budget is 20 ns on every port in shift, 40% of the
 test period, and the table below gives the slack of every port in shift
 mode. Setup, hold and removal in shift mode meet at both corners (the shift
 rows of the hand-off timing reports in the next section). The scan shift check
-traced and shifted all eight chains on the final database of r67, with every
+traced and shifted all eight chains on the final databases of r67 and r68, with every
 flop but the synchronizers on a chain; the 16 enable flops of u_rx_writer's
 buffer_tag registers (rx_clk) are enable scan flops (sedfxtp) on chain 7.
 
@@ -299,9 +297,11 @@ corners therefore uses that view with a 10% derate on the macros, and these
 figures are estimates:
 
 * The slack of every path that starts or ends at an SRAM pin, at ss and ff.
-  On the final database of r65 (not measured again on r67) with its slow-corner extraction, report_checks
-  from the SRAM instances gives 5.06 ns of setup slack at ss (a u_col0 read
-  into its capture register), and to them 1.80 ns (u_band0's addr0[6]).
+  On the final database of r68 with each corner's extraction, ``make
+  sram-paths`` gives 5.134 ns of setup slack at ss from the SRAMs (u_sym's
+  dout0[4] into its capture register) and 1.516 ns to them (u_band0's
+  addr0[2]), and hold slack of 0.597 ns at ss and 0.182 ns at ff to them
+  (u_col1's din0[15]).
 * The Liberty timing models at ss_100C_1v60 and ff_n40C_1v95, wherever an arc
   passes an SRAM.
 * The SRAM share of the power (power table), and so the total.
@@ -367,4 +367,4 @@ that the budgets keep counting from that arrival.
 A timing report fails when a file that it reads is missing or when a section
 comes out empty, for example a reset pin with no check. ``make
 timing-reports-fault`` shows both cases failing. Short excerpts of the reports
-of run r67 are kept with the run records.
+of runs r67 and r68 are kept with the run records.

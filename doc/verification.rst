@@ -273,7 +273,7 @@ In sign-off r35 all twelve runs pass on the RTL, built with Verilator 5.046
 netlist and on the r34 final netlist from three random starts and from all
 ones. The sign-offs of the release runs r37, r49 and r61 pass the same bench and
 gate-level checks, each on its own final netlist, and so does the sign-off of
-r65 and of r67 on the RTL of release 1.1 with the crossing tests and the two
+r65, r67 and r68 on the RTL of release 1.1 with the crossing tests and the two
 steps added for the mutants of the second draw. In r35 the runs took 20.3 s of wall time together, and the bench check
 45 s with its build. Both depend on the load of the machine. The workload gives
 ``FIGURE slot_cycles 43625``, against the 45,000-cycle limit of the
@@ -426,7 +426,7 @@ twelve runs pass in 29.9 s of wall time together, the workload gives
 ``FIGURE slot_cycles 43620``, coverage reaches 99.7% of lines and 99.5% of
 branches, and the mutant check catches 28 of 30 mutants over all modules and
 18 of 20 in control logic, with 2 of each proved equivalent. The four survivors
-are the four mutants of the table under Mutants. The whole sign-offs of r65 and r67
+are the four mutants of the table under Mutants. The whole sign-offs of r65, r67 and r68
 later ran these tests on the RTL and on their final netlists (bench 17 of 17
 items, gate-level simulation 24 of 24, in each).
 

@@ -78,3 +78,6 @@ r65_groups,sign-off groups,0.0005,,,,,,,signoff run --only clocks electrical sla
 r67_whole_run,sign-off,-0.005148,-0.005148,0.062376,243,0,805489,95169,make signoff at 8eecad4 from the floorplan on in a copy of r65's build (synthesis unchanged); core sized for 46.5% utilization (die 2344.2 x 2551.4 um); enable flops as sedfxtp on the chains (7394 scan flops); no register on an inner hclk or rx_clk tree net; route 0 violations after 21 iterations; functional round -0.477 ns before and 1140 nets rerouted; 3 antenna buffers on u_sym; pin stage 1 SRAM pin; make's own sign-off step stopped at its start and replaced by the record run
 r67_record,sign-off,-0.005148,-0.005148,0.062376,,0,805489,95169,signoff run --record on r67's layout from the project's checkout (10 jobs) with the pending list of 9a00731; renewed runs/signoff.csv; SIGNOFF FAIL in slack (1 endpoint at ss) and electrical (4 slew pins at 1.045 ns on one o2111ai_4 net); clocks goals drc lvs routing antenna crossings gatesim equiv pass; own checks pass; clock report misses core_clk caps (3.550 and 0.738 ns at ss)
 r67_groups,sign-off groups,-0.005148,,,,,,,signoff run --only slack electrical with the present pending list on r67's layout (6 jobs): slack OPEN electrical OPEN
+r68_groups,sign-off groups,0.064571,,,,,,,signoff run --only slack electrical on r68's layout with the pending list of 6d81dbb (6 jobs): every item passes; both groups fail only on their pending rows (nothing fails under them); rows removed at 0e550e8
+r68_eco_run,sign-off,0.064571,0.0,0.063001,,0,805551,95169,"r67's layout through the new net ECO stage (6d81dbb) in a copy of r67's clone, then final stage and views; 4 signal nets buffered beside their drivers, engine_clk_tree_3_3_14 twinned, 2 core_clk leaves clkbuf_16 to clkbuf_8; route 0 violations, 0 antenna nets, 0 detours; two earlier attempts failed (met2 short after antenna repair) or were stopped (detours)"
+r68_record,sign-off,0.064571,0.0,0.063001,,0,805551,95169,signoff run --record on r68's layout from the project's checkout (10 jobs) with the pending list of 0e550e8; SIGNOFF PASS (29 passed); renewed runs/signoff.csv; own checks pass; clock report misses core_clk caps (3.506 and 0.672 ns at ss)
