@@ -75,6 +75,13 @@ reports give setup +0.072 ns and hold +0.408 ns in func at ss, hold +0.096 ns in
 The estimates of the clock step were short of the extraction. The twin took u_sym's SRAM leaf, but the
 kept net to the two register leaves still runs round the SRAM, 1,378 um of wire for 895 um between its
 pins, and the latest sink came out at 3.506 ns at ss, not the 3.410 ns of the estimate.
+The branch nets to the strip above u_sym (engine_clk_tree_3_3_10, _13 and _14) all run west from the
+cluster, up met4 along the SRAM's west edge and east along met3 in the strip; the SRAM's abstract
+obstructs met1 and met2 over its whole area and met3 and met4 over nearly all of it (met4 from 7.1 to
+676.0 um of its 683.1 um width, full height), so no branch can cross it. After the stage the latest
+sinks at ss are the 11 registers on the kept net's two leaves (3.500 to 3.506 ns), then
+engine_clk_tree_3_3_13_leaf_2's at 3.432 ns; the earliest is engine_clk_tree_0_1_8_leaf_2's at 2.835 ns.
+Read on r68's final database with its ss extraction, outside the flow.
 
 Own checks
 ----------
