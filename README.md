@@ -13,7 +13,8 @@ commit 8eecad4) with one more ECO stage, `flow/eco_nets.tcl`, at commit 6d81dbb:
 beside their driver, among them the net that carried r67's setup and slew misses, one core_clk branch gets a second
 driver and two core_clk leaf buffers go a size down. r68 ran that stage and the final stage with its hand-off views in
 a copy of r67's build, then `signoff run --record` from the project's checkout with the pending list of 0e550e8, the
-clock report and the own checks (record [runs/r68_eco_run.rst](runs/r68_eco_run.rst)). Release 1.2 came from run r67
+clock report and the own checks (record [runs/r68_eco_run.rst](runs/r68_eco_run.rst)). `make signoff` from a clean
+checkout runs r67's stages and then the new one; that whole rebuild was not run for r68. Release 1.2 came from run r67
 (record [runs/r67_whole_run.rst](runs/r67_whole_run.rst)), release 1.1 from run r65 at commit f8f4c74 (record
 [runs/r65_whole_run.rst](runs/r65_whole_run.rst)), release 1.0 from run r61 at commit 8350f53 (record
 [runs/r61_whole_run.rst](runs/r61_whole_run.rst)).
